@@ -776,4 +776,5 @@ over a core of 187.92 x 117.45 um (22,071 um2) less 11,236 um2 of banks gives 52
 utilization, measured by scripts/measure.py. At 52.0% exactly the core would be
 5,649 / 0.52 + 11,236 = 22,100 um2, inside one placement site of the present outline,
 so the outline stands: core 22,071 um2, die 192.24 x 121.77 um = 23,409 um2 at 1.6:1.
-The outline is not yet part of the locked limits, whose keeper adds it.
+The specification's limits hold it as a die area of at most 23,410 um2, and the cell
+bar is twice the corrected planned size of 37,600 cells at synthesis (75,200).

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 75200
 
 [limits]
 ir_drop_pct = 2
@@ -82,3 +82,7 @@ min = 7.95
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 23410

@@ -54,9 +54,8 @@ which is not written yet. Revision B (the ECO) is not built yet.
 | revision B | one cycle saved per identical pair; at most 300 cells added, 1,500 moved | not built | |
 
 Timing through the banks rests on their typical-only Liberty (derated by 10%), so those slacks are estimates. Run
-records are in runs/ (runs.csv, flow-12.rst, flow-16.rst, synth-sizing.rst). The locked limits give
-`cells = 96000`, twice the 48,000 of the requirements. The size check passes under either figure, and doc/plan.rst
-records the measured size.
+records are in runs/ (runs.csv, flow-12.rst, flow-16.rst, synth-sizing.rst). The limits give
+`cells = 75200`, twice the corrected planned size of 37,600 cells, and a die area of at most 23,410 um2.
 
 ## Building
 

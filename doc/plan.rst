@@ -771,6 +771,13 @@ merge b4ce7fa. Every routed run since (flow-12 on) is built from that RTL. From 
 an RTL change needs a reason from a report, a review or a failing test, named in its
 commit message. Coverage is in CI (make ci-function).
 
+One such change followed. The worst setup path of flow-16 (-12.9 ps at SS) ran from the
+miss queue's read pointer through the 8:1 queue mux, the lane and line selects and the
+set decode to the tag write enables. The queue head is now a registered copy of the
+entry the next cycle reads, with the entry written in the same cycle taken from the
+request. It equals queue[queue_read] after every clock edge (a one-step induction in
+SymbiYosys), so no cycle moves. It adds four flops.
+
 The outline is fixed from the routed cell area of flow-12: 5,649 um2 of standard cells
 over a core of 187.92 x 117.45 um (22,071 um2) less 11,236 um2 of banks gives 52.1%
 utilization, measured by scripts/measure.py. At 52.0% exactly the core would be

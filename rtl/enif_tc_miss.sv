@@ -205,7 +205,6 @@ module enif_tc_miss #(
   logic            last_beat;
 
   assign queue_busy = queue_count != 4'd0;
-  assign head = queue[queue_read];
 
   always_ff @(posedge clk) begin
     if (present) begin
@@ -224,6 +223,22 @@ module enif_tc_miss #(
       queue_read <= queue_read + 3'(last_beat);
       queue_count <= queue_count + 4'(present) - 4'(last_beat);
       beat <= beat + 3'(fill_write);
+    end
+  end
+
+  // HEAD OF THE QUEUE
+  // head is a registered copy of queue[queue_read]. It loads the entry that the next cycle
+  // reads, taking an entry written in this cycle straight from the request, so the fill
+  // and tag-write selects start at a flop and not behind the read pointer's 8:1 mux.
+  logic [2:0] head_read;
+
+  assign head_read = core_rst ? 3'd0 : queue_read + 3'(last_beat);
+
+  always_ff @(posedge clk) begin
+    if (present && queue_write == head_read) begin
+      head <= {next_half, next_line};
+    end else begin
+      head <= queue[head_read];
     end
   end
 

@@ -9,6 +9,10 @@ and the register ring passes through on the north in its own clock domain. The r
 below are cycle exact, and the organisation behind them (halves, sets, banks,
 pipeline) is in doc/plan.rst.
 
+Both revisions have the same ports, registers and rules, except for the shared issue
+of identical pairs in revision B. Each rule that differs is marked with its revision,
+and a rule without a mark holds for both.
+
 
 Ports
 =====
@@ -150,6 +154,8 @@ that edge.
   The input register counts as full after every edge at which req_ready was high,
   whether or not a pixel came, so that req_valid feeds nothing but its own flop.
 - No collision pixel (both lanes valid and in one half) enters T at the edge.
+  In revision B this applies only to a collision pixel that is not an identical
+  pair (see Shared issue).
 
 It is also forced low while the core reset is active. The block takes a pixel
 whenever req_ready is high at the edge, and a pixel it takes is answered unless a
@@ -163,6 +169,36 @@ Lanes in different halves issue together. When both lanes are in one half, lane 
 issues first and lane 1 in the next cycle, which is a replay. If only lane 1 can
 issue, it issues alone. In the cycle that a fill beat is written, no lane of that
 half issues. The pixel leaves T in the cycle its last lane issues.
+
+Shared issue (revision B)
+-------------------------
+
+A pixel is an identical pair when req_trilinear is 1, both lanes are valid, both
+pick the same half, and for each bank (pu, pv) of that half the two lanes have the
+same bank word and texel select. These are formed after the wrap and the level size
+rules of Texture addressing, from the corner coordinates.
+
+==============  ===========================================================
+item            rule
+==============  ===========================================================
+texel of bank   x = x0 if x0 mod 2 = pu, else x1. y = y0 if y0 mod 2 = pv,
+(pu, pv)        else y1. This also names a texel for a bank that no corner
+                uses.
+bank word       {ly[0], lx[0], set, y[2:1]} of that texel, with lx = x >> 3,
+                ly = y >> 3 and set as in doc/plan.rst (Bank word mapping)
+texel select    x[2:1]
+==============  ===========================================================
+
+The sideband, slot, level, line base, wrap modes and the coordinates as sent are
+not compared. On a level one texel wide, u = 0 and u = 5 both wrap to x = 0, so such
+a pair is identical. A pair that differs only in its sidebands (0x0001 and 0x0002) is
+identical, and each lane returns its own sideband.
+
+When both lanes of an identical pair can issue in the same cycle, they issue
+together (a shared issue), and the pixel leaves T in that cycle. When only one lane
+can issue, it issues alone as in revision A, and the other lane issues later as a
+replay. Two lanes with equal bank words on different lines never issue together,
+because both cannot hit in one cycle.
 
 Misses
 ------
@@ -180,20 +216,27 @@ So in one half lane 0 fetches first, and a lane that hits always issues before t
 other lane's first request. The pixel stays in T, its hit flags follow each victim
 clear and tag write, and it issues when its lines have arrived.
 
+An identical pair follows the same rule in revision B. Lane 0 requests each missing
+line once, its tag write sets the hit flags of both lanes, and both lanes then take
+one shared issue. Lane 1 never requests a line of its own.
+
 Latency
 -------
 
 A pixel accepted at edge a is in T at edge a + 2 and its response leaves at cycle
 a + 6 when it needs no replay and nothing holds it.
 
-=========================================================  =====================
-case                                                       latency (cycles)
-=========================================================  =====================
-all lines hit, lanes in different halves, no hold          6
-collision pixel alone                                      7
-collision pixels back to back                              7 to 9
-hit that is not a collision pixel, held only by replays    8 at most
-=========================================================  =====================
+=========================================================  ==========  ==========
+case                                                       revision A  revision B
+=========================================================  ==========  ==========
+all lines hit, lanes in different halves, no hold          6           6
+identical pair, all lines hit, no hold                     7           6
+collision pixel that replays, alone                        7           7
+collision pixels that replay, back to back                 7 to 9      7 to 9
+identical pairs that hit, back to back                     7 to 9      6
+hit that is not a collision pixel, held only by replays    8 at most   8 at most
+identical pair that hits, held only by replays                         8 at most
+=========================================================  ==========  ==========
 
 For a pixel that misses, the first missing line is chosen at edge a + 3, its line
 number is registered at a + 4, and it is offered on mem_req after edge a + 5, so it
@@ -201,7 +244,9 @@ can be taken at edge a + 6. Further lines follow one per edge while mem_req_read
 high. When the last beat of the pixel's last line is taken at edge f, its lanes
 issue at edge f + 2 and the response leaves at cycle f + 5. With one missing line, a
 first beat l cycles after the request and no gaps, the latency is 18 + l. Each
-further line adds 8 cycles when its beats follow without a gap.
+further line adds 8 cycles when its beats follow without a gap. An identical pair
+that misses also answers at cycle f + 5 in revision B, and at f + 6 in revision A,
+where lane 1 replays at edge f + 3.
 
 Throughput
 ----------
@@ -385,6 +430,11 @@ core through its synchronizer.
 - REPLAY_COUNT: second issues of a collision pixel.
 - STRAY_FILL_COUNT: fill beats that arrive with no taken request outstanding.
 
+A shared issue (revision B) issues two lanes and is no second issue. A warm identical
+pair therefore adds 2 to HIT_COUNT in both revisions and 1 to REPLAY_COUNT in
+revision A only. A cold one adds its line requests to MISS_COUNT in both, once per
+line.
+
 The increments are registered, so an event at edge e reaches its counter at e + 1.
 
 The core copies all four into the ring-domain snapshot through a free-running
@@ -490,6 +540,26 @@ Where requests meet
      - See Resets. Pixels without a response are dropped, the ring is unaffected.
    * - ring reset alone
      - See Resets. The core keeps its traffic until the reset mode set is applied.
+   * - identical pair on lines that miss (revision B)
+     - One line request per missing line, from lane 0. Both lanes issue together two
+       edges after the last beat, and the response leaves at f + 5.
+   * - identical pair against a fill beat into its half (revision B)
+     - Does not happen, for the reason given for a fill against a read. As a guard
+       the pair waits in that cycle with both lanes.
+   * - identical pair behind a pixel that replays (revision B)
+     - It waits in F or the skid register like any pixel. req_ready drops for the
+       replaying pixel only, and the pair issues in its first cycle in T if it hits.
+   * - equal bank words on different lines (revision B)
+     - For example two textures whose coarsest levels share a tag entry. The lanes
+       cannot both hit, so they are served as a collision pixel of revision A, except
+       that req_ready does not drop when the pixel enters T. Both lanes return their
+       own texels.
+   * - identical pair against invalidate or a mode update (revision B)
+     - The pair is compared and answered under the mode set it was taken with, as
+       any pixel. No pixel is in F or T when an update applies.
+   * - identical pair at a core reset (revision B)
+     - Dropped like any pixel without a response. The pair offered when req_ready
+       first rises afterwards finds the tags empty and misses.
    * - new line base or new contents for a slot
      - Allowed only after an invalidate issued after the last pixel of the old
        binding has been answered, and once STATUS[0] reads 0. Otherwise the old
@@ -551,3 +621,33 @@ Request driver
 Pixel k has an earliest cycle E(k). The driver offers it from cycle
 max(E(k), a(k-1) + 1) on and holds it until it is accepted, through a core reset as
 well. Between pixels req_valid is 0 and the fields are 0.
+
+Vectors of each revision
+------------------------
+
+Each bench run reads one vector file, named by the plusarg +test. Revision A's
+files are tests/cases/NAME.hex and revision B's are tests/cases/revb/NAME.hex, so
+revision B runs with +test=revb/NAME. Both are written by model/gen_cases.py from
+the same scenario, so they carry the same pixels, ring words, resets and responder,
+and differ only in the expected responses, line requests, ring words and end cycle.
+
+Each record is 512 bits, with its kind in bits [511:504] and a cycle in [503:472].
+Revision B's files of the runs that measure the saving carry one more kind, which
+revision A's bench does not read.
+
+=========  ====================================================================
+bits       measure record, kind 0x0A, cycle field 0
+=========  ====================================================================
+[31:0]     N, the identical pairs of the measured stream
+[63:32]    index of the stream's first pixel, counting pixel records from 0
+[95:64]    index of its last pixel
+[127:96]   revision A's cycles from the first pixel's acceptance to the last
+           pixel's response
+[159:128]  revision B's cycles for the same stream
+=========  ====================================================================
+
+Revision A's count equals the span of the same pixels in tests/cases/NAME.hex, which
+revision A's bench checks response by response against revision A's RTL.
+Revision B's bench measures the span on its own RTL and prints
+(revision A's count less the measured span) / N as
+``FIGURE cycles_saved_per_identical_pair`` (see doc/plan.rst, Measured saving).

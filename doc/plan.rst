@@ -145,6 +145,10 @@ cycles.
 Two bilinear pixels of the same texture and level pick the same half and always
 replay, so their peak is four texels per cycle. A trilinear pixel keeps eight.
 
+In revision B a trilinear pixel whose two lanes read the same bank words (its level
+clamped at the coarsest mip) issues both lanes in one cycle and does not drop
+req_ready. The rules are given under Revision B below.
+
 The input register loads only at edges where req_ready was offered, so its flops see
 nothing but the pins. F and T load together, when T is empty or its last lanes issue.
 A pixel that cannot enter F moves from the input register into the skid register,
@@ -538,20 +542,204 @@ those pins adds to ours. The share of each level is agreed with the top-level te
 Revision B
 ==========
 
-When a trilinear pixel's two level-requests are identical (level clamped at the
-coarsest mip), revision B issues once and the crossbar feeds both lanes, instead of
-replaying. On a clamped-level workload it saves exactly one cycle per identical pair.
-Note that identical level-requests always pick the same half, so each such pair
-replays in revision A.
+Revision B is the stepping that follows the frozen design. When the address unit
+clamps a trilinear pixel's level at the coarsest mip, both level-requests name the
+same texels, pick the same half and replay in revision A. Revision B reads the banks
+once for such a pixel and writes the texels into both lanes' X registers in the same
+cycle, which we call a shared issue. On a saturated clamped-level stream it saves
+exactly one cycle per identical pair. Everything else, including the miss order,
+fills, updates and resets, is revision A's. The cycle rules of both revisions are
+in doc/interface.rst, with each difference marked by revision.
 
-- The compare is made at F and registered at T in one flop. A second flop at I marks
-  the shared issue. The logic is about 100 gates on the issue loop.
-- The change is a patch in eco/ applied to a copy of the RTL, and a scripted ECO on
-  revision A's routed database. Macros, pins, power grid and clock tree stay frozen.
-- At most 300 cells are added and 1,500 moved. The new flops join existing clock
-  leaves and a scan chain.
-- Its sign-off configuration (enif_tc_revb) has the same limits, a [frozen] table and
-  its own goals on cells added and moved.
+Identical pairs
+---------------
+
+We compare what the issue uses and nothing more. A compare of the request fields
+would be made at A and carried through F to T in two more flops, and it disagrees
+with the banks on wrapped coordinates (u = 0 and u = 5 on a level one texel wide read
+the same texel). Comparing every field that F derives, about 193 bits a lane, would
+take about 260 cells. The compare reads the F registers, after the wrap, the clamp to
+edge and the level-size clamp of footprint generation.
+
+A pixel is an identical pair when all of these hold at F.
+
+- req_trilinear was 1 and both lanes are valid.
+- Both lanes pick the same half, which is the collision flag f_collide of
+  revision A.
+- For each of the four banks, the two lanes have equal bank words (f_bank_word, 8
+  bits with 16 sets, 7 with 8) and equal texel selects (f_bank_select, 2 bits).
+
+The sideband, slot, level, line base, wrap modes and the raw coordinates are not
+compared. Each lane keeps its own sideband, which travels beside the texels as in
+revision A, so a pair that differs only in sideband (0x0001 and 0x0002) shares its
+issue and returns 0x0001 on tex_sideband_0 and 0x0002 on tex_sideband_1.
+
+Equal bank words give both lanes the same tag entries, because a word holds the line
+slot {ly[0], lx[0], set}. Both lanes hitting then means that each entry holds the
+key of both lanes, so the two lanes name the same lines and the four banks hold
+texels of both. That is why the shared issue also requires both lanes to hit in the
+cycle it is made. Two lanes with equal words on different lines (two textures whose
+coarsest levels share one entry, for example) can never both hit, and they replay
+after their misses as in revision A.
+
+The compare needs a word for every bank, also for a bank that no corner uses. The
+footprint already forms one. Its texel is the one of that bank's parity taken from
+the corner coordinates, x = x0 if x0[0] equals the bank's column parity and x1
+otherwise, and y likewise, so that x = x0 = x1 when the level is one texel wide or u
+is clamped at an edge.
+
+Issue, ready and miss order
+---------------------------
+
+- T registers one new flag, t_replay = f_collide AND NOT f_identical, with the
+  pixel. It replaces t_collide in the issue decision. An identical pair whose two
+  lanes are ready (valid, not issued, all lines hit, no fill beat written into the
+  half) issues both lanes at once. The bank controls of revision A then drive lane
+  1's words into the half, which equal lane 0's.
+- If only one lane of an identical pair is ready, it issues alone and the other
+  follows later as a replay, as in revision A.
+- req_ready drops for one cycle only when a pixel with t_replay set enters T, so an
+  identical pair no longer takes a cycle of acceptance. Lifting the drop for all
+  collision pixels would break the 8-cycle bound (design review R3). For an identical
+  pair it is safe, because a pair that hits leaves T after one cycle like any
+  other pixel, and a pair that does not hit holds T for a miss, which the bound
+  excludes.
+- t_collide keeps its meaning and its other uses. The miss order still treats an
+  identical pair as two lanes of one half, so lane 0 fetches first and lane 1 may
+  fetch only after lane 0 has issued. For a pair on the same lines, lane 0's tag
+  writes set the hit flags of both lanes, so the pair makes one line request per
+  missing line and takes one shared issue two edges after the last beat. Clearing
+  t_collide for identical pairs instead would let lane 1 request the same line again,
+  and the tail of that answer would land in the next pixel's set under its key.
+- REPLAY_COUNT counts second issues of collision pixels as before, so a shared issue
+  counts no replay. HIT_COUNT counts both lanes of a shared issue.
+
+RTL change
+----------
+
+The patch touches four files and adds one flop.
+
+======================  ==============================================================
+module                  change
+======================  ==============================================================
+enif_tc_stage_f         new output f_replay, f_collide AND NOT (f_trilinear AND equal
+                        words AND equal selects over the four banks)
+enif_tc_stage_t         new flop t_replay, loaded from f_replay beside t_collide on
+                        lane_clk[0], without a reset of its own
+enif_tc_sched           issue[1] = lane_ready[1] AND NOT (t_replay AND lane_ready[0])
+enif_tc                 collision_entering = advance AND f_replay, and the wiring
+======================  ==============================================================
+
+The miss controller, tags, output stages, input stage and ring are unchanged.
+
+Timing of the added logic
+-------------------------
+
+The compare runs from the F registers to the new T flop, which is a full cycle with
+no other logic on it. Its worst input is a bank word of the F register.
+
+=====================================================  ==========
+item                                                   ps
+=====================================================  ==========
+period                                                 1176
+setup uncertainty, clock skew, clock derate            -145
+t_replay setup                                         about -20
+left for the path                                      1011
+after the 5% late data derate (1011 / 1.05)            963
+F register clock-to-Q, DFFHQNx1 at SS                  about -100
+left for logic and wire                                about 860
+=====================================================  ==========
+
+The compare is five levels (XNOR2, NAND4, NOR4, AND4 with f_trilinear, then the
+gate with f_collide), about 250 ps at the 12-levels-in-830-ps rate of the issue
+loop, and up to 100 um of wire from the F registers to the room beside the
+scheduler costs about 100 ps more. That leaves about 500 ps of margin.
+
+The issue loop gains no gate level. t_replay takes the pin that t_collide had in the
+issue[1] term, and f_replay takes the pin that f_collide had in collision_entering,
+where it arrives about 400 ps ahead of advance. If synthesis has merged the
+t_collide term with its other loads, the ECO splits that gate, which adds at most one
+cell beside the scheduler and no level. The new flop must sit beside the issue
+gates, like the other T flags, so that its wire to them is no longer than
+t_collide's. Hold is not at risk, because each new path crosses at least five gates
+or a T flop and then the existing loop.
+
+Cells, flops and placement
+--------------------------
+
+=================================================  =========  ==============
+item                                               cells      with 8 sets
+=================================================  =========  ==============
+XNOR2 per compared bit (4 x 8 word + 4 x 2 select)  40         36
+NAND4 and NOR4 reduction                           13         12
+AND4 with f_trilinear, gate with f_collide         2          2
+t_replay flop                                      1          1
+total                                              56         51
+=================================================  =========  ==============
+
+Each of the 80 compared F outputs gains one load, and repair may buffer a few of
+them. We expect at most 80 cells after repair, against the 300 allowed. The
+requirements' first estimate was about 100 gates and two flops, with a flag at I
+for the shared issue. That flag is not needed, because the two issue bits already
+travel to I and R, and each lane's X register loads through its own crossbar
+selects from the same bank outputs.
+
+The cells are placed in the room beside the scheduler, from the first bank's east
+edge to the fourth bank's west edge and 16 um deep below the row's halo (53.4 x 16 um,
+kept below 45% density in revision A, so more than 400 um2 are free against about
+7 um2 of new cells). The flop goes next to t_collide's flop.
+
+- Clock. t_replay must hold with T, so it takes the leaf of stage T's lane 0 gate
+  (stage_t g_gate[0] lane_gate) that clocks t_collide. No clock cell is added.
+- Scan. The flop joins the clk chain that holds t_collide's flop, stitched right
+  after it. The clk chains then hold 368 to 370 flops against 364 on ring_clk, 1.7%
+  apart, well within 10%.
+- Reset. Like t_collide it has no reset of its own. f_replay contains f_valid, which
+  the core reset clears, and the T gates are open during the reset, so t_replay is 0
+  from the second reset edge on. t_valid hides it in any case, and the four-state
+  check sees no unknown control output from it.
+- An identical pair offered in the first cycle that req_ready rises after a core reset
+  is taken normally. The tags are empty then, so it misses, makes one line request
+  per line and takes a shared issue after the fill.
+
+Freezing and counting
+---------------------
+
+The ECO keeps macros, pins, the power grid and the clock tree of revision A's routed
+database. The [frozen] table of revision B keeps ports, pins, pin_order, outline and
+clock_tree, with an except entry that names the new flop, because the clock_tree
+item compares the sinks of every leaf and the new flop is one more sink. No keep item
+covers macros or the power grid alone, since placement forbids the moves that
+legalization makes and layers would also freeze signal wires. A small own check
+therefore compares the macro origins and orientations and the shapes of the supply
+nets with revision A's database.
+
+Fill covers the scheduler room since the stripes leave before fill. We count fill
+and tap cells in cells_added and cells_removed like any other instance, because the
+frozen check compares instances. Tap cells stay in place, and the new cells go
+between them. The ECO removes fill only where a new cell lands and fills only the
+gaps that leaves, so each new cell adds at most two fill cells and the total stays
+under about 250 of the 300 allowed.
+
+Measured saving
+---------------
+
+cycles_saved_per_identical_pair is measured on a saturated stream of N identical
+pairs, in which each pixel is offered from the cycle after the previous one was
+accepted. It is the number of cycles from the first acceptance to the last response
+of the stream in revision A, less the same number in revision B, divided by N. The
+goal is exactly 1. Per response the latency falls by 1 to 3 cycles, and on pairs
+offered every other cycle 40 pairs save only 3 cycles in all, so only the total time
+of a saturated stream gives a per-pair figure. The reference model gives these
+values.
+
+=======================================================  ==========  ==========  ======
+stream (reference model)                                 revision A  revision B  saved
+=======================================================  ==========  ==========  ======
+40 warm identical pairs back to back, last response      85          45          40
+same, with the req_ready drop kept for identical pairs   85          84          1
+40 warm identical pairs offered every other cycle        87          84          3
+=======================================================  ==========  ==========  ======
 
 
 Sizing
@@ -661,6 +849,31 @@ written from the specification by an engineer who writes no RTL.
      - 700 pixels on ten random surfaces (texture, level and 24 x 24 window), with
        random wrap modes, coordinates anywhere in 16 bits, single lanes, idle gaps and
        a random L1.5 port
+   * - clamped_hits
+     - a clamped-level workload that hits: the clamp levels of three textures are
+       warmed, then 400 identical pairs on levels of 1x1 to 16x16 texels with random
+       wrap modes and coordinates follow back to back. The 400 pairs are the
+       measured stream
+   * - clamped_mixed
+     - a saturated clamped-level stream of 600 pixels, half of them identical pairs
+       on clamp levels that evict each other, mixed with trilinear pixels, bilinear
+       pairs in one half (replays) and in two, and single lanes, under a slow and
+       uneven L1.5 port. The whole stream is measured
+   * - identical_pairs
+     - the review cases of revision B: a pair on a level one texel wide with u = 0 and
+       u = 5, a pair that differs only in sideband (0x0001, 0x0002), each cold and
+       then warm, 40 warm pairs back to back, a pair offered as soon as req_ready
+       rises after a core reset, a pair behind replaying pixels, equal bank words on
+       two textures' lines in one tag entry, a bilinear pixel with identical lanes
+       (which replays in both revisions), and pairs around an invalidate
+
+Every run has vectors for both revisions (see doc/interface.rst, Vectors of each
+revision). Revision A's bench reads tests/cases/NAME.hex with +test=NAME, for the
+three clamped-level runs as well (+test=clamped_hits, +test=clamped_mixed,
++test=identical_pairs), so revision A's count for the saving is checked against
+revision A's RTL. Revision B's bench reads tests/cases/revb/NAME.hex with
++test=revb/NAME for all fourteen runs, and prints cycles_saved_per_identical_pair from
+clamped_hits and clamped_mixed.
 
 The workload run prints two figures that have goals in the sign-off limits.
 
@@ -668,9 +881,9 @@ The workload run prints two figures that have goals in the sign-off limits.
   phase without replay, divided by the cycles from its first to its last response. The
   goal is at least 7.95.
 - hit_latency_cycles is the longest latency, over the whole run, of a response whose
-  valid lanes all hit at their first probe and use different halves, and whose pixel
-  was held between acceptance and T only by single replays of collision pixels. The
-  goal is at most 8.
+  valid lanes all hit at their first probe and use different halves (or took a
+  shared issue in revision B), and whose pixel was held between acceptance and T
+  only by single replays of collision pixels. The goal is at most 8.
 
 model/selftest.py checks the model itself against the review cases. It runs every
 stream of four warm pixels, each a colliding bilinear pair, a single bilinear pixel or

@@ -6,7 +6,7 @@ ODB ?= build/flow/results/asap7/enif_tc/base/6_final.odb
 NETLIST ?=
 MEASURE_FLAGS ?= --clock-tree
 
-.PHONY: own-checks scan-shift reset-xcheck measure
+.PHONY: own-checks scan-shift reset-xcheck measure worst-paths
 
 own-checks: scan-shift reset-xcheck measure
 
@@ -21,3 +21,12 @@ endif
 
 measure:
 	openroad -python -no_splash -exit scripts/measure.py $(MEASURE_FLAGS) $(ODB)
+
+# WORST PATHS
+# The worst slow-corner path of each group that doc/plan.rst budgets, on the final database
+# with the sign-off's extracted slow-corner parasitics.
+SPEF_SS ?= build/signoff/enif_tc/parasitics/SS.spef
+
+worst-paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
+	  ENIF_DB=$(CURDIR)/$(ODB) ENIF_SPEF=$(CURDIR)/$(SPEF_SS) | grep -E '^(PATH|MISSING)'

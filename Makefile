@@ -32,6 +32,7 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/ci_function
 
 -include flow/flow.mk
+-include flow/revb.mk
 include scripts/checks.mk
 
 # HAND-OFF VIEWS

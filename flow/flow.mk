@@ -107,5 +107,7 @@ early: place
 
 # SIGN-OFF
 # The own checks run even when the sign-off run fails, and either failure fails the target.
+# Revision B follows in signoff-revb (flow/revb.mk), on its own ECO database.
 signoff: gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; $(MAKE) own-checks || status=1; \
+	  $(MAKE) signoff-revb || status=1; exit $$status

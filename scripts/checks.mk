@@ -6,7 +6,7 @@ ODB ?= build/flow/results/asap7/enif_tc/base/6_final.odb
 NETLIST ?=
 MEASURE_FLAGS ?= --clock-tree
 
-.PHONY: own-checks scan-shift reset-xcheck measure worst-paths
+.PHONY: own-checks scan-shift reset-xcheck measure worst-paths own-checks-revb frozen-check
 
 own-checks: scan-shift reset-xcheck measure
 
@@ -21,6 +21,25 @@ endif
 
 measure:
 	openroad -python -no_splash -exit scripts/measure.py $(MEASURE_FLAGS) $(ODB)
+
+# REVISION B
+# The same checks on the ECO database, with the four-state reset check on its netlist, the
+# floorplan check, and the comparison of macros and supply shapes with revision A's
+# database. Every check runs, and any failure fails the target.
+REVB_ODB ?= build/flow/results/asap7/enif_tc/revb/6_final.odb
+REVB_START_ODB ?= build/flow/results/asap7/enif_tc/base/6_final.odb
+
+own-checks-revb:
+	status=0; \
+	$(PYTHON) scripts/scan_shift.py $(REVB_ODB) --work build/checks/revb/scan_shift || status=1; \
+	$(PYTHON) scripts/reset_xcheck.py --netlist $(REVB_ODB) --work build/checks/revb/reset_xcheck || status=1; \
+	openroad -python -no_splash -exit scripts/measure.py $(MEASURE_FLAGS) $(REVB_ODB) || status=1; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(REVB_ODB) || status=1; \
+	$(MAKE) --no-print-directory frozen-check || status=1; \
+	exit $$status
+
+frozen-check:
+	openroad -python -no_splash -exit scripts/check_frozen.py $(REVB_START_ODB) $(REVB_ODB)
 
 # WORST PATHS
 # The worst slow-corner path of each group that doc/plan.rst budgets, on the final database

@@ -1,0 +1,4 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(REVB_START)
+write_verilog -remove_cells [find_physical_only_masters] $::env(REVB_NETLIST)

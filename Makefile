@@ -36,19 +36,56 @@ ci-function:
 include scripts/checks.mk
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session with one corner loaded, because with both loaded
-# the fast view takes the slow clock-to-output and hides hold misses at the top level.
+# Each revision's views are written from whatever routed database its results folder holds,
+# which is never rebuilt here. Revision B's folder comes from its ECO stage (REVB_RESULTS).
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNERS := SS FF TT
+HANDOFF_CORES ?= 2
+REVA_RESULTS ?= $(FLOW_RESULTS)
+REVB_RESULTS ?=
 
-handoff: gds
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(FLOW_RESULTS)/enif_tc_$$corner.lib $(HANDOFF)/ || exit 1; \
+.PHONY: handoff-a handoff-b
+
+handoff: handoff-a handoff-b
+
+handoff-a:
+	$(call handoff_views,a,$(REVA_RESULTS))
+
+handoff-b:
+	$(call handoff_views,b,$(REVB_RESULTS))
+
+# Per corner: extraction and the mean clock arrival, the SDCs by mode, then the timing model.
+# The checks read each SDC and the model in a fresh session once the netlist exists.
+handoff_run = $(ORFS) run WORK_HOME=$(CURDIR)/$(HANDOFF_WORK)/$(1) NUM_CORES=$(HANDOFF_CORES) \
+  ENIF_WORK=$(CURDIR)/$(HANDOFF_WORK)/$(1) ENIF_VIEWS=$(CURDIR)/$(HANDOFF)/$(1)
+
+define handoff_views
+	@test -n "$(2)" -a -f "$(2)/6_final.odb" -a -f "$(2)/6_final.gds" || \
+	  { echo "handoff: revision $(1) has no routed database ('$(2)' lacks 6_final.odb or 6_final.gds)"; exit 1; }
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/enif_tc.gds
+	set -o pipefail; for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_run,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_corner.tcl \
+	    RUN_LOG_NAME_STEM=extract_$$corner ENIF_HANDOFF_STEP=extract ENIF_CORNER=$$corner \
+	    ENIF_DB=$(abspath $(2)/6_final.odb) | tail -n 2 || exit 1; \
+	  for mode in func shift; do \
+	    tclsh scripts/handoff_sdc.tcl $$mode $$corner $(HANDOFF_WORK)/$(1)/arrivals_$$corner.tcl \
+	      $(HANDOFF)/$(1)/enif_tc_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
+	  tclsh scripts/handoff_sdc.tcl func $$corner $(HANDOFF_WORK)/$(1)/arrivals_$$corner.tcl \
+	    $(HANDOFF_WORK)/$(1)/views_func_$$corner.sdc no_driver || exit 1; \
+	  $(call handoff_run,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_corner.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner ENIF_HANDOFF_STEP=views ENIF_CORNER=$$corner \
+	    ENIF_DB=$(abspath $(2)/6_final.odb) | tail -n 1 || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/enif_tc.lef $(HANDOFF)/enif_tc.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/enif_tc.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/enif_tc.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/enif_tc.spef
-	cp constraints/enif_tc_common.sdc constraints/enif_tc_func.sdc constraints/enif_tc_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	set -o pipefail; for corner in $(HANDOFF_CORNERS); do \
+	  for mode in func shift model; do \
+	    $(call handoff_run,$(1)) RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl \
+	      RUN_LOG_NAME_STEM=check_$${mode}_$$corner ENIF_CORNER=$$corner ENIF_MODE=$$mode \
+	      | grep -E '^(  |FAIL|handoff|SS |FF |TT )' || exit 1; \
+	  done; \
+	done
+	ls -l $(HANDOFF)/$(1)
+endef

@@ -171,17 +171,74 @@ Hand-off
 ========
 
 Each revision (A, and B after its ECO) is handed off with its GDS, LEF, netlist, SPEF,
-SDC, one Liberty model per corner (slow and fast) and its closure record. ``make
-handoff`` writes them into build/handoff from the final database. Each Liberty model
-is written with one corner loaded, because with both loaded the fast view would take
-the slow clock-to-output and hide hold misses at the top level. Revision B keeps
-revision A's macros, pins, power grid and clock tree, so its LEF is the same and it
-drops into the same place.
+SDC, one Liberty model per corner and its closure record. ``make handoff`` writes them
+into build/handoff/a and build/handoff/b from the routed database in each revision's
+results folder (REVA_RESULTS, which defaults to the flow's, and REVB_RESULTS). It never
+rebuilds a database, and it fails with a plain message when revision B's does not exist.
+Revision B keeps revision A's macros, pins, power grid and clock tree, so it drops into
+the same place.
+
+=====================  ========================  ============================================
+view                   files                     how it is made
+=====================  ========================  ============================================
+GDS                    enif_tc.gds               copy of the flow's merged 6_final.gds
+LEF                    enif_tc.lef               write_abstract_lef -bloat_occupied_layers
+netlist                enif_tc.v                 write_verilog, physical-only cells left out
+parasitics             enif_tc_{SS,FF,TT}.spef   extract_parasitics, one session a corner
+timing model           enif_tc_{SS,FF,TT}.lib    write_timing_model, one session a corner
+constraints            enif_tc_{func,shift}_     scripts/handoff_sdc.tcl from the mode's SDC
+                       {SS,FF,TT}.sdc
+=====================  ========================  ============================================
+
+Parasitics are extracted as the sign-off extracts them: the platform's layer and via
+resistances and its rule file, which for ASAP7 holds one set of rules. The three SPEF
+files therefore carry the same parasitics.
+
+Each Liberty model is written in a session with only its corner's cell libraries, the
+corner's SPEF and the func constraints loaded. With several corners loaded, the fast view
+would take the slow clock-to-output and hide hold misses at the top level. The constraints
+for the model have no set_driving_cell, because write_timing_model counts the clock port's
+driver into every arc. The model holds no derate and no clock uncertainty, so the top level
+applies its own. Note the following about the models.
+
+- Input setup and hold match the routed paths exactly.
+- Each output has one clock-to-output table, taken from its late paths, so hold at the
+  outputs is optimistic in the model (by 28 to 34 ps per interface at SS and 188 ps on
+  tex_valid in run handoff-a). Output hold must be judged on the netlist with SPEF and the
+  hand-off SDC.
+- The clock-to-output tables are 9 to 20 ps pessimistic at SS.
+- The banks have only a typical view, and write_timing_model drops the 10% derate that the
+  constraints give them, so paths through the banks are estimates at every corner.
+- Shift mode has no model. It is timed on the netlist with the shift SDC.
+
+The hand-off SDC stands alone. It is written for each mode and corner because the port
+delays are numbers, which hold for one corner only. An input delay is its budget plus the
+mean clock arrival at the registers, and an output delay its budget less that arrival. The
+arrivals are measured on the routed database with its SPEF, clocks propagated, in the same
+way as the sign-off measures them. The sign-off finds the same arrivals in both modes, so
+both SDCs take the func figures.
+
+======  ==============  ===================
+corner  clk mean (ps)   ring_clk mean (ps)
+======  ==============  ===================
+SS      317.1           104.8
+TT      246.0           79.4
+FF      207.7           66.1
+======  ==============  ===================
+
+These figures are from run handoff-a on the flow-16 database. The project's own
+constraints name a reference register instead, whose late arrival the timer uses, so the
+block's sign-off slacks on the ports are 20.3 ps (SS) and 13.1 ps (FF) tighter on inputs
+and looser on outputs than the hand-off SDC gives. ``make handoff`` reads each SDC in a
+fresh session on the netlist with SPEF, and fails on any warning while reading, on any
+unconstrained endpoint in func mode, and on a port slack more than 25 ps off the project's
+constraints.
 
 Status
 ------
 
-No view has been handed off yet. A first pass to GDS has been run (runs/flow-12),
-and its sign-off run failed the electrical check, so the block is not signed off.
-RTL is frozen and the outline fixed (see doc/plan.rst). Revision B has no build yet. The Liberty models and all timing figures rest on the abstract SRAM model,
-which has only a typical view, and are estimates until replaced.
+Revision A's views were built from the flow-16 database, which is not signed off (setup
+-12.9 ps and hold -2.0 ps, see runs/flow-16.rst), in run handoff-a. They will be written
+again from the release database. Revision B has no database yet. The Liberty models and all
+timing figures rest on the typical-only SRAM model and are estimates until that model is
+replaced.

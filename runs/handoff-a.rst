@@ -1,0 +1,119 @@
+handoff-a: hand-off views of revision A from the flow-16 database
+===================================================================
+
+We ran ``make handoff`` on the flow-16 database (build/flow/results/asap7/enif_tc/base,
+routed from commit 7c44326). Revision A took 8 minutes 37 seconds on two threads: three
+extraction sessions, three model sessions and nine check sessions. Revision B then stopped
+as intended, because its database does not exist yet::
+
+  handoff: revision b has no routed database ('build/flow/results/asap7/enif_tc/revb' lacks 6_final.odb or 6_final.gds)
+
+Views
+-----
+
+=========================  ==========  =====================================================
+file                       bytes       made by
+=========================  ==========  =====================================================
+enif_tc.gds                60,422,674  copy of 6_final.gds
+enif_tc.lef                146,495     write_abstract_lef -bloat_occupied_layers
+enif_tc.v                  6,844,060   write_verilog without the physical-only cells
+enif_tc_SS.spef            74,730,750  extract_parasitics, SS session
+enif_tc_FF.spef            74,730,750  extract_parasitics, FF session
+enif_tc_TT.spef            74,730,750  extract_parasitics, TT session
+enif_tc_SS.lib             721,675     write_timing_model, SS session
+enif_tc_FF.lib             720,318     write_timing_model, FF session
+enif_tc_TT.lib             720,679     write_timing_model, TT session
+enif_tc_func_SS.sdc        5,518       scripts/handoff_sdc.tcl
+enif_tc_func_FF.sdc        5,505       scripts/handoff_sdc.tcl
+enif_tc_func_TT.sdc        5,505       scripts/handoff_sdc.tcl
+enif_tc_shift_SS.sdc       5,522       scripts/handoff_sdc.tcl
+enif_tc_shift_FF.sdc       5,509       scripts/handoff_sdc.tcl
+enif_tc_shift_TT.sdc       5,509       scripts/handoff_sdc.tcl
+=========================  ==========  =====================================================
+
+The three SPEF files hold the same parasitics, since ASAP7 has one set of extraction rules,
+and they equal the flow's own 6_final.spef and the sign-off's extraction line for line apart
+from the date. The mean clock arrivals measured in the extraction sessions equal those of
+the flow-16 sign-off run to within a thousandth of a picosecond.
+
+======  ==============  ===================
+corner  clk mean (ps)   ring_clk mean (ps)
+======  ==============  ===================
+SS      317.1           104.8
+TT      246.0           79.4
+FF      207.7           66.1
+======  ==============  ===================
+
+Liberty against the routed paths
+--------------------------------
+
+The routed figures come from report_checks on 6_final.odb with its SPEF and the func
+hand-off constraints, without driving cells and at nominal delay, because
+write_timing_model sets derates aside. The last column is the sign-off's view of the same
+path (project constraints with the reference pin, 5% derates, BUFx4 drivers). Setup and
+hold are the Liberty check values, and for the routed path the data delay less the
+capture latency plus the register's own check.
+
+=============================  ===============  ===============  ==================
+arc                            Liberty (ps)     routed (ps)      sign-off slack (ps)
+=============================  ===============  ===============  ==================
+SS clk to tex_valid, 4 fF      757.1            746.6            208.6
+SS req_valid setup             -127.7           -127.7           456.7
+SS req_valid hold              168.3            168.3            86.5
+SS mem_fill_data setup         -132.9           -132.9           333.6
+SS mem_fill_data hold          223.9            223.9            38.2
+FF clk to tex_valid, 4 fF      458.1            455.6            410.9
+FF req_valid setup             -117.2           -117.2           563.6
+FF req_valid hold              142.1            142.2            27.1
+FF mem_fill_data setup         -117.2           -117.2           438.7
+FF mem_fill_data hold          161.3            161.3            10.3
+=============================  ===============  ===============  ==================
+
+Inputs match to the tenth of a picosecond. The clock-to-output tables are 3 to 11 ps
+pessimistic. The check session puts the model in a shell with the block's ports and
+compares worst slacks per interface (log check_model_SS.log)::
+
+  texel        max      234.7     246.5   -11.8
+  texel        min       89.2      61.3    27.9
+  memory_out   max      209.8     229.4   -19.6
+  memory_out   min      131.4      97.2    34.2
+  tex_valid    min      427.8     239.6   188.2
+
+Hold at the outputs is optimistic in the model, by 28 to 34 ps per interface at SS (15 to
+18 ps at FF) and by 188 ps on tex_valid, whose late path runs from the reset synchronizer
+and whose early path from its own flop. write_timing_model writes one clock-to-output table
+for each output, from its late paths, so the model cannot carry output hold. The check
+exempts that row and prints it, and the integration notes send hold at the outputs to the
+netlist with SPEF.
+
+Hand-off SDC against the project's constraints
+----------------------------------------------
+
+On the routed netlist with SPEF, the hand-off SDC gives every interface the sign-off's
+slack shifted by the same amount, 20.3 ps at SS, 13.1 ps at FF and 7.9 ps for ring_clk at
+SS. The reference pin that the sign-off's helper picks (cdc.counter[20] at SS) carries its
+late, derated arrival (337.4 ps), while the hand-off numbers count from the mean as the
+specification defines the budget. Inputs therefore show more slack under the hand-off SDC
+and outputs less.
+
+Checks seen to fail
+-------------------
+
+The check was run once on a copy of the SS views with a broken SDC (an output budget
+written as budget plus arrival, a misspelt port pattern, the installed helper sourced) and
+an FF model named as the SS one. It failed on every fault::
+
+  FAIL: .../enif_tc_func_SS.sdc depends on the installed helper or the environment: source /opt/signoff/sdc.tcl
+  FAIL: read_sdc: [WARNING STA-0366] port 'mem_request_addr*' not found.
+  FAIL: texel max slack -445.9 ps against 208.6 ps
+  FAIL: model is optimistic: memory_out max slack 468.7 ps against 229.4 ps
+
+Not checked
+-----------
+
+- Shift mode is checked only for names and warnings, because OpenSTA passes no clock edge
+  through a clock gate held open by scan_en. No shift Liberty is written.
+- The LEF was read by the model check but not compared with the GDS pin by pin.
+- Every path through a bank uses its typical view in all three models, and write_timing_model
+  drops the 10% derate on it, so those figures are estimates.
+- The netlist was not simulated, and no equivalence check was run against 6_final.v.

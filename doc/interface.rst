@@ -154,8 +154,8 @@ that edge.
   The input register counts as full after every edge at which req_ready was high,
   whether or not a pixel came, so that req_valid feeds nothing but its own flop.
 - No collision pixel (both lanes valid and in one half) enters T at the edge.
-  In revision B this applies only to a collision pixel that is not an identical
-  pair (see Shared issue).
+  In revision B this applies only to a collision pixel that is not a shared-issue
+  candidate (see Shared issue).
 
 It is also forced low while the core reset is active. The block takes a pixel
 whenever req_ready is high at the edge, and a pixel it takes is answered unless a
@@ -173,10 +173,12 @@ half issues. The pixel leaves T in the cycle its last lane issues.
 Shared issue (revision B)
 -------------------------
 
-A pixel is an identical pair when req_trilinear is 1, both lanes are valid, both
-pick the same half, and for each bank (pu, pv) of that half the two lanes have the
-same bank word and texel select. These are formed after the wrap and the level size
-rules of Texture addressing, from the corner coordinates.
+A pixel is a shared-issue candidate when req_trilinear is 1, both lanes are valid,
+both pick the same half, and for each bank (pu, pv) of that half the two lanes have
+the same bank word and texel select. These are formed after the wrap and the level
+size rules of Texture addressing, from the corner coordinates. A candidate is an
+identical pair when its two lanes also name the same lines, that is the same slot,
+level and line coordinates for every bank.
 
 ==============  ===========================================================
 item            rule
@@ -192,13 +194,19 @@ texel select    x[2:1]
 The sideband, slot, level, line base, wrap modes and the coordinates as sent are
 not compared. On a level one texel wide, u = 0 and u = 5 both wrap to x = 0, so such
 a pair is identical. A pair that differs only in its sidebands (0x0001 and 0x0002) is
-identical, and each lane returns its own sideband.
+identical, and each lane returns its own sideband. The two lanes of an identical pair
+may use different banks and return different texels. On a level two texels wide with
+clamp to edge, lane 0 at u = 0 and lane 1 at u = -1 form an identical pair, and lane 1
+returns texel x = 0 for all its corners.
 
-When both lanes of an identical pair can issue in the same cycle, they issue
-together (a shared issue), and the pixel leaves T in that cycle. When only one lane
-can issue, it issues alone as in revision A, and the other lane issues later as a
-replay. Two lanes with equal bank words on different lines never issue together,
-because both cannot hit in one cycle.
+When both lanes of a candidate can issue in the same cycle, they issue together (a
+shared issue), and the pixel leaves T in that cycle. Both lanes can issue only when
+both hit, which a candidate on different lines never does, so only identical pairs
+take a shared issue. The lanes of an identical pair hit in the same cycles, so each
+identical pair takes exactly one shared issue. A candidate on different lines (two
+textures whose levels share a tag entry, for example) is served as a collision pixel
+of revision A: one lane issues alone and the other lane fetches its own lines and
+replays. Only its req_ready differs from revision A.
 
 Misses
 ------
@@ -218,7 +226,9 @@ clear and tag write, and it issues when its lines have arrived.
 
 An identical pair follows the same rule in revision B. Lane 0 requests each missing
 line once, its tag write sets the hit flags of both lanes, and both lanes then take
-one shared issue. Lane 1 never requests a line of its own.
+one shared issue. Lane 1 of an identical pair never requests a line of its own. Lane
+1 of a candidate on different lines requests its lines after lane 0 has issued, as in
+revision A.
 
 Latency
 -------
@@ -638,7 +648,7 @@ revision A's bench does not read.
 =========  ====================================================================
 bits       measure record, kind 0x0A, cycle field 0
 =========  ====================================================================
-[31:0]     N, the identical pairs of the measured stream
+[31:0]     N, the pixels of the measured stream that take a shared issue
 [63:32]    index of the stream's first pixel, counting pixel records from 0
 [95:64]    index of its last pixel
 [127:96]   revision A's cycles from the first pixel's acceptance to the last

@@ -561,13 +561,16 @@ the same texel). Comparing every field that F derives, about 193 bits a lane, wo
 take about 260 cells. The compare reads the F registers, after the wrap, the clamp to
 edge and the level-size clamp of footprint generation.
 
-A pixel is an identical pair when all of these hold at F.
+A pixel is a shared-issue candidate when all of these hold at F.
 
 - req_trilinear was 1 and both lanes are valid.
 - Both lanes pick the same half, which is the collision flag f_collide of
   revision A.
 - For each of the four banks, the two lanes have equal bank words (f_bank_word, 8
   bits with 16 sets, 7 with 8) and equal texel selects (f_bank_select, 2 bits).
+  With 8 sets the RTL keeps the 256x128 banks and uses half of their words. Banks of
+  64x256 would take a 6-bit word {line slot, y[2]} and a 3-bit select
+  {y[1], x[2:1]}, which is again 9 bits a bank.
 
 The sideband, slot, level, line base, wrap modes and the raw coordinates are not
 compared. Each lane keeps its own sideband, which travels beside the texels as in
@@ -580,7 +583,24 @@ key of both lanes, so the two lanes name the same lines and the four banks hold
 texels of both. That is why the shared issue also requires both lanes to hit in the
 cycle it is made. Two lanes with equal words on different lines (two textures whose
 coarsest levels share one entry, for example) can never both hit, and they replay
-after their misses as in revision A.
+after their misses as in revision A. We call a candidate whose lanes name the same
+lines an identical pair. Only identical pairs take a shared issue, and every identical
+pair takes exactly one, because its two lanes probe the same entries with the same
+keys and their hit flags change together.
+
+The shared issue relies on two properties of revision A's datapath, which we checked
+in the frozen RTL.
+
+- Each lane has its own registered half select and corner banks at X. enif_tc_xbar
+  picks each corner of lane i from {r_half[i], corner bank}, and each lane's X
+  register loads on its own r_issue[i], so both lanes can load from one half at the
+  same edge.
+- An issue reads all four banks of its half, each at the issuing lane's word
+  (bank_enable is half_reads[h] in enif_tc_sched). A bank that only lane 0's corners
+  use is therefore still read. On a level two texels wide with clamp to edge, lane 0
+  at u = 0 uses banks (0, 0) and (1, 0), and lane 1 at u = -1 uses only bank (0, 0).
+  Bank (1, 0) is read at lane 1's word and select for x = 0, which address lane 0's
+  texel x = 1.
 
 The compare needs a word for every bank, also for a bank that no corner uses. The
 footprint already forms one. Its texel is the one of that bank's parity taken from
@@ -591,20 +611,24 @@ is clamped at an edge.
 Issue, ready and miss order
 ---------------------------
 
-- T registers one new flag, t_replay = f_collide AND NOT f_identical, with the
-  pixel. It replaces t_collide in the issue decision. An identical pair whose two
-  lanes are ready (valid, not issued, all lines hit, no fill beat written into the
-  half) issues both lanes at once. The bank controls of revision A then drive lane
-  1's words into the half, which equal lane 0's.
-- If only one lane of an identical pair is ready, it issues alone and the other
-  follows later as a replay, as in revision A.
+- T registers one new flag, t_replay = f_collide AND NOT (f_trilinear AND equal
+  words AND equal selects), with the pixel. It replaces t_collide in the issue
+  decision. A candidate whose two lanes are ready (valid, not issued, all lines hit,
+  no fill beat written into the half) issues both lanes at once. The bank controls
+  of revision A then drive lane 1's words into the half, which equal lane 0's.
+- If only one lane of a candidate is ready, which happens only on different lines, it
+  issues alone and the other follows later as a replay, as in revision A.
 - req_ready drops for one cycle only when a pixel with t_replay set enters T, so an
   identical pair no longer takes a cycle of acceptance. Lifting the drop for all
   collision pixels would break the 8-cycle bound (design review R3). For an identical
   pair it is safe, because a pair that hits leaves T after one cycle like any
   other pixel, and a pair that does not hit holds T for a miss, which the bound
   excludes.
-- t_collide keeps its meaning and its other uses. The miss order still treats an
+- t_collide keeps its meaning and its other uses, which are the replay count in
+  enif_tc_sched and the two fetch_allowed terms of enif_tc_miss. The frozen RTL has
+  one t_collide flop and no copy per consumer group. Its output drives three cells
+  in our synthesis of revision A, and in revision B t_replay drives the one issue
+  gate (an OA21) that t_collide drove. The miss order still treats an
   identical pair as two lanes of one half, so lane 0 fetches first and lane 1 may
   fetch only after lane 0 has issued. For a pair on the same lines, lane 0's tag
   writes set the hit flags of both lanes, so the pair makes one line request per
@@ -617,7 +641,9 @@ Issue, ready and miss order
 RTL change
 ----------
 
-The patch touches four files and adds one flop.
+The patch, eco/enif_tc_revb.patch, touches four files and adds one flop. ``make
+revb-rtl`` applies it to a copy of rtl/ in build/revb/rtl and fails when a hunk needs
+an offset or fuzz.
 
 ======================  ==============================================================
 module                  change
@@ -636,7 +662,8 @@ Timing of the added logic
 -------------------------
 
 The compare runs from the F registers to the new T flop, which is a full cycle with
-no other logic on it. Its worst input is a bank word of the F register.
+no other logic on it, and f_replay also takes f_collide's place in the req_ready
+flop's input. Its worst input is a bank word of the F register.
 
 =====================================================  ==========
 item                                                   ps
@@ -650,35 +677,65 @@ F register clock-to-Q, DFFHQNx1 at SS                  about -100
 left for logic and wire                                about 860
 =====================================================  ==========
 
-The compare is five levels (XNOR2, NAND4, NOR4, AND4 with f_trilinear, then the
-gate with f_collide), about 250 ps at the 12-levels-in-830-ps rate of the issue
-loop, and up to 100 um of wire from the F registers to the room beside the
-scheduler costs about 100 ps more. That leaves about 500 ps of margin.
+Our synthesis maps the compare to four levels (XOR2, OR4 or OR5, OR3, then an OA21
+with f_trilinear and f_collide). We take the neighbouring paths of flow-16's routed
+database at the slow corner, with the sign-off's parasitics, as the reference. There
+f_collide, which starts at the same F registers and is three levels deep, is formed
+948 ps after the clock edge at the clk pin (607 ps after the F clock pin). f_replay
+has one level more than f_collide and about the same wire, so we expect it about
+60 ps later.
+
+==================================================  ==========  ====================
+endpoint, slow corner                               flow-16     revision B (estimate)
+==================================================  ==========  ====================
+F registers to t_collide (f_collide)                +444.9 ps
+F registers to t_replay (f_replay)                              about +380 ps
+f_collide to the req_ready flop                     +377.6 ps   about +315 ps
+worst path to the req_ready flop, through advance   +207.9 ps   unchanged
+t_collide to the issue loop, worst endpoint         +506.8 ps   t_replay, fanout 1
+==================================================  ==========  ====================
+
+advance is formed about 1,063 ps after the clock edge at the clk pin and reaches
+the req_ready logic through a buffer at 1,136 ps, so f_replay arrives there about
+100 ps ahead of it, not 400 ps. The req_ready flop sits near the request pins, about
+40 um west of t_collide, and the worst path into it stays the one through advance.
+The revision B figures are estimates until the ECO's own sign-off has run.
 
 The issue loop gains no gate level. t_replay takes the pin that t_collide had in the
-issue[1] term, and f_replay takes the pin that f_collide had in collision_entering,
-where it arrives about 400 ps ahead of advance. If synthesis has merged the
-t_collide term with its other loads, the ECO splits that gate, which adds at most one
-cell beside the scheduler and no level. The new flop must sit beside the issue
-gates, like the other T flags, so that its wire to them is no longer than
-t_collide's. Hold is not at risk, because each new path crosses at least five gates
-or a T flop and then the existing loop.
+issue[1] term, and f_replay takes the pin that f_collide had in collision_entering.
+The new flop must sit beside the issue gates, like the other T flags, so that its
+wire to them is no longer than t_collide's. The new data paths cross at least four
+gates or a T flop and then the existing loop, so they are not at risk for hold. The
+scan stitch adds two direct links on one leaf, from t_collide's output to t_replay's
+scan input and from t_replay's output to the scan input of t_collide's former
+successor. They have no gate between the flops, like every other link of the chain,
+so the ECO's hold repair on extracted parasitics must cover them.
 
 Cells, flops and placement
 --------------------------
 
-=================================================  =========  ==============
-item                                               cells      with 8 sets
-=================================================  =========  ==============
-XNOR2 per compared bit (4 x 8 word + 4 x 2 select)  40         36
-NAND4 and NOR4 reduction                           13         12
-AND4 with f_trilinear, gate with f_collide         2          2
-t_replay flop                                      1          1
-total                                              56         51
-=================================================  =========  ==============
+The words and selects of the four banks hold only 20 distinct bits a lane at 16
+sets, because banks of one column parity share their x fields and banks of one row
+parity share their y fields. Synthesis merges the repeated F flops, so the compare
+has one XOR2 per distinct bit. The counts below are the cells that feed nothing but
+f_replay in the flow's synthesis of the patched RTL (16 sets). We did not synthesize
+revision B with 8 sets, where 18 bits are distinct.
 
-Each of the 80 compared F outputs gains one load, and repair may buffer a few of
-them. We expect at most 80 cells after repair, against the 300 allowed. The
+=================================================  =========
+item                                               cells
+=================================================  =========
+XOR2, one per distinct bit                         20
+OR4, OR5 and OR3 reduction                         6
+OA21 with f_trilinear and f_collide                1
+t_replay flop                                      1
+total                                              28
+=================================================  =========
+
+The whole netlist grows by 109 cells and one flop (37,703 to 37,812 cells, 5,922 to
+5,923 flops), because ABC maps some unchanged logic differently. The ECO adds only
+the cone that changed. Each of the 40 compared F flops gains one load, and repair may
+buffer a few of them. We expect at most 80 cells after repair, against the 300
+allowed. The
 requirements' first estimate was about 100 gates and two flops, with a flag at I
 for the shared issue. That flag is not needed, because the two issue bits already
 travel to I and R, and each lane's X register loads through its own crossbar
@@ -724,9 +781,14 @@ under about 250 of the 300 allowed.
 Measured saving
 ---------------
 
-cycles_saved_per_identical_pair is measured on a saturated stream of N identical
-pairs, in which each pixel is offered from the cycle after the previous one was
-accepted. It is the number of cycles from the first acceptance to the last response
+cycles_saved_per_identical_pair is measured on a saturated stream in which each
+pixel is offered from the cycle after the previous one was accepted, and N is the
+number of its pixels that take a shared issue. The stream must start with the
+pipeline empty. Its first pixel is offered only after the previous pixel's response
+and after every line request has been answered, because a pixel still in the
+pipeline at the first acceptance would put its own replay cycle into revision A's
+span. One warm identical pair ahead of 400 measured pairs gives 1.0025. The figure
+is the number of cycles from the first acceptance to the last response
 of the stream in revision A, less the same number in revision B, divided by N. The
 goal is exactly 1. Per response the latency falls by 1 to 3 cycles, and on pairs
 offered every other cycle 40 pairs save only 3 cycles in all, so only the total time

@@ -15,6 +15,28 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# REVISION B RTL
+# Revision A's rtl/ stays frozen. Revision B's RTL is a copy with the ECO patch applied, and
+# a patch that needs fuzz or an offset fails, because it no longer matches the frozen files.
+REVB_PATCH := eco/enif_tc_revb.patch
+REVB_RTL_COPY := build/revb/rtl
+
+.PHONY: revb-rtl
+
+revb-rtl: $(REVB_RTL_COPY)/.patched
+
+$(REVB_RTL_COPY)/.patched: $(REVB_PATCH) $(wildcard rtl/*.sv)
+	rm -rf $(REVB_RTL_COPY).new
+	mkdir -p $(REVB_RTL_COPY).new
+	cp rtl/*.sv $(REVB_RTL_COPY).new/
+	set -o pipefail; patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(REVB_RTL_COPY).new \
+	  < $(REVB_PATCH) | tee $(REVB_RTL_COPY).new/patch.log
+	! grep -E 'offset|fuzz|FAILED|Reversed|Skipping' $(REVB_RTL_COPY).new/patch.log
+	rm -f $(REVB_RTL_COPY).new/patch.log
+	touch $(REVB_RTL_COPY).new/.patched
+	rm -rf $(REVB_RTL_COPY)
+	mv $(REVB_RTL_COPY).new $(REVB_RTL_COPY)
+
 # FUNCTION
 lock:
 	signoff lock

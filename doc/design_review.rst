@@ -14,6 +14,10 @@ Covering runs are bench runs of tb/enif_tc_tb.sv (smoke, workload, replay_sets, 
 misses, core_reset, ring_reset, ring, invalidate, mip, random), the Murphi models
 linefill and issue, and the flow checks named in each row.
 
+Rows E6 to E12 came from a second review of the revision B specification, made with
+only the requirements, the plan and the interface. Findings that depend on how
+revision A is built were checked against the frozen RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 11 28 18
@@ -193,3 +197,73 @@ linefill and issue, and the flow checks named in each row.
      - core_reset (two core resets 11 edges apart while a mode set crosses, with
        every slot's size shown afterwards, and a reset while slot 15 waits for the
        drain), ring_reset (resets while a mode set is in flight)
+   * - E6
+     - A measured stream that starts while earlier pixels are still in the pipeline
+       puts their replay cycles into revision A's span. One warm identical pair ahead
+       of 400 measured pairs back to back gives 1.0025 instead of 1.
+     - medium, acceptance figure
+     - The measured stream starts with the pipeline empty. Its first pixel is offered
+       after the previous response and after every line request has been answered,
+       and clamped_hits drains after warming its clamp levels.
+     - clamped_hits on revision B's RTL (exactly 1, 805 and 405 cycles)
+   * - E7
+     - A shared issue returns wrong texels if X has one half select for both lanes, or
+       if an issue reads only the banks that the issuing lane's corners use. Lane 0 at
+       u = 0 and lane 1 at u = -1 on a level two texels wide with clamp to edge compare
+       equal, and lane 0's corners c1 and c3 come from bank (1, 0), which lane 1 does
+       not use.
+     - low as built, high for a datapath built either way
+     - The frozen RTL has a half select and corner banks per lane at X, and every issue
+       reads all four banks of its half at the issuing lane's words. The plan now
+       states both. The other uses of t_collide (replay count, fetch order) are
+       unchanged.
+     - open: 24 such pairs on levels of 2x1 and 4x1 texels, both lane orders, cold,
+       warm and back to back, pass on revision B's RTL in a separate run, but no
+       committed vector file holds them yet
+   * - E8
+     - The compare alone does not make two lanes the same. Lanes of two textures whose
+       small levels share a tag entry pass it, yet lane 0 fetches and issues alone and
+       lane 1 then requests its own line and replays, against the rule that lane 1
+       never requests a line. Counting such pixels in N lowers the saving figure.
+     - medium, specification
+     - The compare gives a shared-issue candidate. An identical pair is a candidate
+       whose lanes name the same lines, and only identical pairs take a shared issue.
+       N counts the pixels that take a shared issue.
+     - identical_pairs (equal bank words on two textures' lines of one tag entry,
+       cold and with either line warm), clamped_mixed
+   * - E9
+     - The timing of the added logic was wrong. Five levels at the issue loop's rate
+       take about 346 ps, not 250, and f_replay does not arrive 400 ps ahead of
+       advance. The path from f_replay into the req_ready flop had no budget.
+     - low, timing
+     - The plan now starts from flow-16's routed paths. f_collide is formed 948 ps and
+       advance 1,063 ps after the clock edge, f_collide reaches the req_ready flop
+       with +377.6 ps, and the worst path into that flop, through advance, has
+       +207.9 ps. f_replay is one level deeper than f_collide, about 100 ps ahead of
+       advance.
+     - timing of flow-16's routed database at the slow corner with the sign-off's
+       parasitics, then revision B's sign-off (not run yet)
+   * - E10
+     - The hold statement left out the two scan links that the new flop adds on its
+       leaf (t_collide to t_replay, t_replay to the next flop), which have no gate
+       between the flops.
+     - low, hold
+     - Both links are named in the plan, and the ECO's hold repair on extracted
+       parasitics must cover them.
+     - revision B's sign-off and scan shift simulation (not run yet)
+   * - E11
+     - The 8-set word widths read as if they were for 64x256 banks, whose word is 6
+       bits and whose select is 3, not 7 and 2.
+     - low, documentation
+     - With 8 sets the RTL keeps the 256x128 banks and uses half their words, so 7
+       and 2 hold for it. The plan gives both layouts, 9 bits a bank either way.
+     - none needed, revision B was not synthesized with 8 sets
+   * - E12
+     - If the issue decision were copied per consumer group, each copy with a
+       t_collide term, t_replay would have to feed every copy and the ECO could split
+       up to four gates instead of one.
+     - low, ECO size
+     - The frozen RTL has one t_collide flop and no copies. In synthesis t_collide
+       drives three cells in revision A, and in revision B t_replay drives the one
+       issue gate that t_collide drove.
+     - the flow's synthesis of both revisions

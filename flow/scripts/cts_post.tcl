@@ -15,6 +15,136 @@ proc dummy_load {inst} {
   return [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
 }
 
+# CLOCK GATE FEED
+# The tree builder gives the clock gates a tree of their own, rooted at the centre of the
+# gates far east of the clock pin, and then delays the register tree by as many buffers
+# to match. The gates are fed here from the trunk instead, one buffer to each group of
+# gates, and the delay buffers and the fork buffer ahead of the register tree come out.
+proc destroy_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && ![llength [$output getITerms]]} {
+    odb::dbNet_destroy $output
+  }
+}
+
+set fork ""
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_regs_* [$inst getName]]} {
+    set fork $inst
+  }
+}
+if {$fork eq ""} {
+  utl::error FLW 54 "No fork buffer ahead of the register tree"
+}
+set trunk_net [[$fork findITerm A] getNet]
+set removed 0
+while {1} {
+  set driver [driver_of $trunk_net]
+  if {$driver eq "" || ![string match delaybuf* [$driver getName]]} break
+  set trunk_net [[$driver findITerm A] getNet]
+  [$fork findITerm A] connect $trunk_net
+  destroy_buffer $driver
+  incr removed
+}
+foreach iterm [[[$fork findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $trunk_net
+  }
+}
+utl::info FLW 55 "Removed $removed delay buffers and [$fork getName] ahead of the register tree"
+destroy_buffer $fork
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] disconnect
+    lappend gates $inst
+  }
+}
+
+# Buffers and dummy loads of the gates' tree, now without a load, go from the leaves up.
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $trunk_net} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set loads {}
+    set live 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+        if {![dummy_load [$iterm getInst]]} {
+          set live 1
+        }
+      }
+    }
+    if {$live} continue
+    foreach load $loads {
+      odb::dbInst_destroy $load
+    }
+    destroy_buffer $driver
+    set changed 1
+  }
+}
+
+# Gates within 80 um of a group's first gate share a feed buffer.
+set limit [ord::microns_to_dbu 80.0]
+set groups {}
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  set index 0
+  foreach group $groups {
+    lassign [[lindex $group 0] getLocation] group_x group_y
+    if {abs($x - $group_x) + abs($y - $group_y) <= $limit} break
+    incr index
+  }
+  if {$index < [llength $groups]} {
+    lset groups $index [concat [lindex $groups $index] $gate]
+  } else {
+    lappend groups [list $gate]
+  }
+}
+
+# A feed buffer stands halfway between the trunk driver and its gates, so that neither
+# its input stub nor its own net is long.
+set trunk_driver [driver_of $trunk_net]
+if {$trunk_driver ne ""} {
+  lassign [$trunk_driver getLocation] trunk_x trunk_y
+} else {
+  set box [[[$trunk_net getBTerms] get 0] getBBox]
+  set trunk_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set trunk_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set feed_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set feeds 0
+foreach group $groups {
+  set xs {}
+  set ys {}
+  foreach gate $group {
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set name "clock_gate_feed_$feeds"
+  set buffer [odb::dbInst_create $block $feed_master $name]
+  set feed [odb::dbNet_create $block "${name}_net"]
+  $feed setSigType CLOCK
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm Y] connect $feed
+  foreach gate $group {
+    [$gate findITerm CLK] connect $feed
+  }
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setLocation [expr {($center_x + $trunk_x) / 2}] [expr {($center_y + $trunk_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 56 "$name drives [llength $group] clock gates"
+  incr feeds
+}
+
 # LEAF BUFFERS
 # Below a clock gate the tree builder spreads its branch points over the whole box of the
 # gate's registers. Points that fall on a bank are legalized into a channel, up to 70 um
@@ -101,10 +231,8 @@ foreach entry $::bank_clocks {
 }
 
 # GATED BRANCHES
-# The tree builder balances the clock gates against the register tree coarsely, with
-# delay buffers ahead of some gates: the registers behind one gate arrived 55 ps after the
-# ungated ones at the slow corner, behind another 20 ps before. A late gate takes its clock
-# from ahead of such a delay buffer, and an early gate gets a buffer ahead of it.
+# The gates are fed early, so each gets delay buffers ahead of it until its registers are
+# within 15 ps of the ungated mean.
 proc registers_below {net} {
   set names {}
   foreach iterm [$net getITerms] {
@@ -143,31 +271,19 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   set inst [sta::sta_to_db_inst $gate]
   set clock_pin [$inst findITerm CLK]
   set below [registers_below [[$inst findITerm GCLK] getNet]]
-  for {set step 0} {$step < 3} {incr step} {
-    set offset [expr {[mean_arrival $below] - $target}]
-    set driver [driver_of [$clock_pin getNet]]
-    if {$offset > $tolerance && [string match delaybuf* [$driver getName]]} {
-      $clock_pin connect [[$driver findITerm A] getNet]
-      set output [[$driver findITerm Y] getNet]
-      if {[llength [$output getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $output
-      }
-    } elseif {$offset < -$tolerance} {
-      set name "clock_delay_[llength $delays]"
-      set buffer [odb::dbInst_create $block $delay_master $name]
-      set delayed [odb::dbNet_create $block "${name}_net"]
-      $delayed setSigType CLOCK
-      [$buffer findITerm A] connect [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect $delayed
-      [$buffer findITerm Y] connect $delayed
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
-      lappend delays $name
-    } else {
-      break
-    }
+  for {set step 0} {$step < 6} {incr step} {
+    if {[mean_arrival $below] - $target >= -$tolerance} break
+    set name "clock_delay_[llength $delays]"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set delayed [odb::dbNet_create $block "${name}_net"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend delays $name
     estimate_parasitics -placement
   }
   utl::info FLW 53 [format "%s: registers %.1f ps from the ungated mean" [$inst getName] \

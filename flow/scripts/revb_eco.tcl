@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REVB_START)
 source $::env(FASTROUTE_TCL)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_thread_count $::env(NUM_CORES)
@@ -135,6 +136,11 @@ proc eco_register {name scan same_leaf same_port} {
     [lmap other $same_port { set ::insts($other) }]]
 }
 
+# Fillers leave, and incremental global routing starts, before the first edit.
+foreach filler $fillers {
+  odb::dbInst_destroy [$block findInst [lindex $filler 0]]
+}
+global_route -start_incremental
 source $::env(REVB_EDITS)
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -401,36 +407,33 @@ proc route {touched report} {
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  set_thread_count 5
   detailed_route {*}$arguments
+  set_thread_count $::env(NUM_CORES)
   if {![design_is_routed]} {
     utl::error FLW 98 "Nets left unrouted after $report"
   }
 }
 
-foreach filler $fillers {
-  odb::dbInst_destroy [$block findInst [lindex $filler 0]]
-}
-global_route -start_incremental
 legalize
-set touched_patch [touched_nets $pins_start $cells_start]
-utl::info FLW 99 "Patch: [llength $::new_cells] cells added, [llength $touched_patch] nets to route"
-route $touched_patch revb_route_patch
-extract revb_patch
 set after_patch [figures]
 
-# REPAIR ON EXTRACTED WIRES
+# REPAIR
+# Untouched nets keep the extracted parasitics of revision A, so slew, setup and hold are
+# repaired on them as sign-off sees them. The patched nets have no wires yet and are
+# judged again after routing.
 set setup_margin 5
 set hold_margin 4
-set cells_patched [cell_states $block]
-set pins_patched [connections $block]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 legalize
-set touched_repair [touched_nets $pins_patched $cells_patched]
-route $touched_repair revb_route_repair
-extract revb_repair
+
+# ROUTE
+set touched [touched_nets $pins_start $cells_start]
+utl::info FLW 99 "[llength $::new_cells] patch cells, [llength $touched] nets to route"
+route $touched revb_route
+extract revb_routed
 set after [figures]
 
 # FILL
@@ -504,7 +507,7 @@ set labels {
   "setup, slow (ps)" "hold, fast (ps)" "hold, slow (ps)" "setup, fast (ps)" "setup TNS, slow (ps)"
   "slew pins, slow" "capacitance pins, slow" "slew pins, fast" "capacitance pins, fast"
 }
-puts [format "%-26s %10s %10s %10s" figure "rev. A" patched repaired]
+puts [format "%-26s %10s %10s %10s" figure "rev. A" "patch placed" routed]
 foreach label $labels old $before middle $after_patch new $after {
   puts [format "%-26s %10s %10s %10s" $label $old $middle $new]
 }
@@ -512,6 +515,6 @@ puts [format "%-26s %10s" "cells added" $added]
 puts [format "%-26s %10s" "cells removed" $removed]
 puts [format "%-26s %10s" "cells resized" $resized]
 puts [format "%-26s %10s" "cells moved" $moved]
-puts [format "%-26s %10s" "nets rerouted" [llength [lsort -unique [concat $touched_patch $touched_repair]]]]
+puts [format "%-26s %10s" "nets rerouted" [llength $touched]]
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

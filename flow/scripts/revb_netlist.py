@@ -349,8 +349,8 @@ def truth_rows(master, pin):
 def write_blif(path, views, outputs_of):
     """One BLIF model holding several logic views over shared leaves.
 
-    views is a list of (prefix, Logic, fixed), where fixed maps leaves to "C0" or "C1";
-    outputs_of(prefix, logic) gives the nets made outputs.
+    views is a list of (prefix, Logic, fixed), where fixed maps a leaf to "C0", "C1" or
+    (other leaf, inverted); outputs_of(prefix, logic) gives the nets made outputs.
     Returns the leaf names and the outputs as (name, prefix, net).
     """
     leaves = set()
@@ -358,7 +358,18 @@ def write_blif(path, views, outputs_of):
         leaves.update(logic.leaves.values())
     leaf_names = {leaf: f"L{index}" for index, leaf in enumerate(sorted(leaves))}
     undriven = set()
+    inverters = set()
     covers = {}
+
+    def replacement(value):
+        if isinstance(value, str):
+            return value
+        leaf, inverted = value
+        if not inverted:
+            return leaf_names[leaf]
+        inverters.add(leaf_names[leaf])
+        return f"not:{leaf_names[leaf]}"
+
     outputs = []
     body = []
     for prefix, logic, fixed in views:
@@ -368,7 +379,8 @@ def write_blif(path, views, outputs_of):
             if net == "1'b1":
                 return "C1"
             if net in logic.leaves:
-                return fixed.get(logic.leaves[net]) or leaf_names[logic.leaves[net]]
+                leaf = logic.leaves[net]
+                return replacement(fixed[leaf]) if leaf in fixed else leaf_names[leaf]
             if net in logic.gates:
                 return f"{prefix}:{net}"
             undriven.add(f"{prefix}:undriven:{net}")
@@ -390,6 +402,7 @@ def write_blif(path, views, outputs_of):
         blif.write(".inputs " + " ".join([leaf_names[leaf] for leaf in sorted(leaves)] + sorted(undriven)) + "\n")
         blif.write(".outputs " + " ".join(name for name, _, _, _ in outputs) + "\n")
         blif.write(".names C0\n.names C1\n1\n")
+        blif.writelines(f".names {name} not:{name}\n0 1\n" for name in sorted(inverters))
         blif.writelines(body)
         for name, source, _, _ in outputs:
             blif.write(f".names {source} {name}\n1 1\n")
@@ -427,3 +440,21 @@ def read_classes(path):
             return node, inverted ^ (rows[0][0] == "0")
         return name, False
     return {name: canonical(name) for name in definitions}
+
+
+def simulate(logic, values, mask):
+    """Bit-parallel values of every net, from leaf values given by leaf name."""
+    nets = {"1'b0": 0, "1'b1": mask}
+    for net, leaf in logic.leaves.items():
+        nets[net] = values[leaf]
+    functions = {}
+    for net in logic.cone(list(logic.gates)):
+        _, master, pin, inputs = logic.gates[net]
+        key = (master.name, pin)
+        if key not in functions:
+            functions[key] = compile(python_function(master.outputs[pin], master.inputs), key[0], "eval")
+        scope = {name: nets.get(input_net, 0) for name, input_net in inputs}
+        scope["MASK"] = mask
+        scope["ZERO"] = 0
+        nets[net] = eval(functions[key], {}, scope) & mask
+    return nets

@@ -91,7 +91,10 @@ class Patch:
         if net in logic.leaves:
             leaf = logic.leaves[net]
             if fixed and leaf in fixed:
-                return (fixed[leaf][1], False)
+                value = fixed[leaf]
+                if isinstance(value, str):
+                    return (value[1], False)
+                return (leaf_names[value[0]], value[1])
             return (leaf_names[leaf], False)
         return found.get((prefix, net), (f"?{prefix}:{net}", False))
 
@@ -209,24 +212,24 @@ class Patch:
         new_leaves = sorted(set(synthesis.leaves.values()) - original_leaves)
         self.log.append(f"new registers: {' '.join(new_registers) or 'none'}")
 
-        # Values of the new registers that switch the change off
+        # Values of the new registers that switch the change off. Constants are tried first.
+        # Where none serves, each new register in turn may follow the existing register whose
+        # input is nearest to its own on random values, in either polarity.
         compared = self.compared_endpoints(database, synthesis)
-        combos = list(itertools.product("01", repeat=len(new_leaves)))
-        if len(combos) > 16:
+        if len(new_leaves) > 4:
             raise PatchError(f"{len(new_leaves)} new registers, too many to try their values")
-        fixed_sets = [{leaf: f"C{value}" for leaf, value in zip(new_leaves, combo)} for combo in combos]
-        views = [("d", database, {})] + [(f"c{index}", synthesis, fixed) for index, fixed in enumerate(fixed_sets)]
-        leaf_names, found = self.classes(
-            views, lambda prefix, logic: [logic.endpoints[name] for name in compared], "cofactors")
-        best = None
-        for index, fixed in enumerate(fixed_sets):
-            differ = sum(1 for name in compared
-                         if self.signal(leaf_names, found, "d", database, database.endpoints[name])
-                         != self.signal(leaf_names, found, f"c{index}", synthesis, synthesis.endpoints[name],
-                                        {leaf: (leaf, value[1]) for leaf, value in fixed.items()}))
-            if best is None or differ < best[0]:
-                best = (differ, fixed)
-        off = {leaf: value for leaf, value in best[1].items()}
+        trials = [dict(zip(new_leaves, combo)) for combo in itertools.product(["C0", "C1"], repeat=len(new_leaves))]
+        best = self.best_cofactor(database, synthesis, compared, trials, "constants")
+        for leaf in new_leaves:
+            if best[0] == 0:
+                break
+            trials = [dict(best[1], **{leaf: (other, inverted)})
+                      for other in self.nearest_registers(synthesis, leaf, set(new_leaves))
+                      for inverted in (False, True)]
+            if trials:
+                best = min(best, self.best_cofactor(database, synthesis, compared, trials, "registers"),
+                           key=lambda entry: entry[0])
+        off = best[1]
         self.log.append(f"change off with {off or 'no new registers'}: {best[0]} of {len(compared)} endpoints "
                         f"still differ")
 
@@ -242,8 +245,7 @@ class Patch:
                 return self.signal(leaf_names, found, "r", synthesis, net)
 
             def cofactor_signal(net):
-                return self.signal(leaf_names, found, "z", synthesis, net,
-                                   {leaf: (leaf, value[1]) for leaf, value in off.items()})
+                return self.signal(leaf_names, found, "z", synthesis, net, off)
 
             members = {}
             for net in list(database.gates) + list(database.leaves):
@@ -310,6 +312,40 @@ class Patch:
                 for name in differing:
                     self.rewire_endpoint(database, synthesis, name, context)
         raise PatchError(f"endpoints still differ after {ROUNDS} rounds")
+
+    def best_cofactor(self, database, synthesis, compared, trials, tag):
+        views = [("d", database, {})] + [(f"c{index}", synthesis, fixed) for index, fixed in enumerate(trials)]
+        leaf_names, found = self.classes(
+            views, lambda prefix, logic: [logic.endpoints[name] for name in compared], tag)
+        best = None
+        for index, fixed in enumerate(trials):
+            differ = sum(1 for name in compared
+                         if self.signal(leaf_names, found, "d", database, database.endpoints[name])
+                         != self.signal(leaf_names, found, f"c{index}", synthesis, synthesis.endpoints[name], fixed))
+            if best is None or differ < best[0]:
+                best = (differ, fixed)
+        return best
+
+    def nearest_registers(self, synthesis, leaf, new_leaves, count=3, words=4):
+        """Registers whose input differs least from the new register's on random leaf values."""
+        import random
+        generator = random.Random(7)
+        mask = (1 << (64 * words)) - 1
+        values = {name: generator.getrandbits(64 * words) for name in set(synthesis.leaves.values())}
+        nets = netlists.simulate(synthesis, values, mask)
+        register = leaf.rsplit("/", 1)[0]
+        target = nets.get(synthesis.endpoints.get(f"{register}/D"))
+        if target is None:
+            return []
+        known = set(synthesis.leaves.values()) - new_leaves
+        scores = []
+        for name, net in synthesis.endpoints.items():
+            if not name.endswith("/D") or f"{name[:-2]}/QN" not in known:
+                continue
+            value = nets.get(net, 0)
+            distance = min(bin(value ^ target).count("1"), bin(value ^ target ^ mask).count("1"))
+            scores.append((distance, name[:-2]))
+        return [f"{name}/QN" for _, name in sorted(scores)[:count]]
 
     def clock_roots(self):
         """Each register of the database with its clock leaf and that leaf's clock port."""

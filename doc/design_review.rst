@@ -14,6 +14,12 @@ Covering runs are bench runs of tb/enif_tc_tb.sv (smoke, workload, replay_sets, 
 misses, core_reset, ring_reset, ring, invalidate, mip, random), the Murphi models
 linefill and issue, and the flow checks named in each row.
 
+Rows E1 to E5 are revision B rows. They came from reading the first plan of the ECO
+against revision A's specification and RTL, with cycle figures from a small model of
+stages A, F and T, and each was then worked through the reference model. Their bench
+runs are clamped_hits, clamped_mixed and identical_pairs, whose vectors exist for
+both revisions, and the revision B setting of the issue model.
+
 Rows E6 to E12 came from a second review of the revision B specification, made with
 only the requirements, the plan and the interface. Findings that depend on how
 revision A is built were checked against the frozen RTL.
@@ -197,6 +203,65 @@ revision A is built were checked against the frozen RTL.
      - core_reset (two core resets 11 edges apart while a mode set crosses, with
        every slot's size shown afterwards, and a reset while slot 15 waits for the
        drain), ring_reset (resets while a mode set is in flight)
+   * - E1
+     - Revision B keeps revision A's req_ready drop for every pixel with both lanes in
+       one half, and an identical pair is such a pixel. On 40 warm identical pairs back
+       to back the last response comes 85 cycles after the first acceptance in revision
+       A, and 84 in revision B with the drop kept, so one cycle is saved instead of 40.
+     - high, the revision's purpose
+     - The drop applies only to a collision pixel that is not an identical pair (the
+       new T flag t_replay), which gives 45 cycles. Identical pairs keep t_collide for
+       the miss order, because a pair cleared of it lets lane 1 request the same line
+       again, and the tail of that answer is written into the next pixel's set under
+       its key. With the drop lifted the counted hit latency stays at 8 or less.
+     - identical_pairs (40 pairs back to back, 85 and 45 cycles), model/selftest.py
+       (4,725 streams with identical pairs, longest counted hit 8), Murphi issue in
+       revision B (negative runs BUG_SHARE_CLEARS_COLLIDE and BUG_NO_READY_DROP)
+   * - E2
+     - "Exactly one cycle per identical pair" has no measure. Per response the latency
+       falls by 1 to 3 cycles, and 40 pairs offered every other cycle save 3 cycles in
+       all, so no per-response or unsaturated figure gives exactly 1.
+     - medium, acceptance figure
+     - cycles_saved_per_identical_pair is the span from the first acceptance to the last
+       response of a saturated stream, revision A less revision B, over its N identical
+       pairs. Revision B's vectors carry both spans in a measure record.
+     - clamped_hits (400 pairs, 805 and 405 cycles), clamped_mixed (314 pairs among
+       600 pixels with misses and replays, 21,384 and 21,070 cycles), both exactly 1
+       in the reference model
+   * - E3
+     - "Identical" is not defined. F holds about 193 derived bits a lane, and comparing
+       them all costs about 260 cells. A compare of the request fields needs two more
+       flops, and it disagrees with the banks. A pair on a level one texel wide with
+       u = 0 and u = 5 reads one texel, and a pair equal but for its sidebands (0x0001,
+       0x0002) shares or replays depending on whether the sideband is compared.
+     - medium, function and size
+     - The compare takes what the issue uses: trilinear, both lanes valid, one half, and
+       equal bank words and texel selects of all four banks at F, without the sideband.
+       Both lanes must also hit in the cycle of the shared issue. It costs about 56
+       cells and one flop, and both cases above share.
+     - identical_pairs (both cases, cold and warm, warm answers after 7 cycles in
+       revision A and 6 in revision B, each lane with its own sideband)
+   * - E4
+     - The interface and the models describe revision A only. A warm identical pair
+       taken at cycle 0 answers at 7 in the latency table and at 6 in revision B, and
+       REPLAY_COUNT and HIT_COUNT depend on how the shared issue is built.
+     - medium, specification
+     - doc/interface.rst gives revision B its own issue rule, ready rule, latency rows
+       and counter rule (a shared issue adds 2 to HIT_COUNT and nothing to
+       REPLAY_COUNT). The Python model and the issue Murphi model take the revision as a
+       setting.
+     - all fourteen runs with revision B vectors (tests/cases/revb), Murphi issue in
+       both revisions
+   * - E5
+     - The frozen check cannot keep the clock tree as it stands, because its
+       clock_tree item compares the sinks of every leaf and the new flop is a new sink.
+       No keep item covers macros or the power grid alone.
+     - medium, sign-off configuration
+     - Revision B keeps ports, pins, pin_order, outline and clock_tree, with an except
+       entry for the new flop. A small own check compares macro origins and
+       orientations and the supply-net shapes with revision A's database.
+     - the frozen check of revision B's sign-off, and the own check with a fault case
+       that moves a macro (neither has run yet)
    * - E6
      - A measured stream that starts while earlier pixels are still in the pipeline
        puts their replay cycles into revision A's span. One warm identical pair ahead

@@ -638,8 +638,9 @@ Vectors of each revision
 Each bench run reads one vector file, named by the plusarg +test. Revision A's
 files are tests/cases/NAME.hex and revision B's are tests/cases/revb/NAME.hex, so
 revision B runs with +test=revb/NAME. Both are written by model/gen_cases.py from
-the same scenario, so they carry the same pixels, ring words, resets and responder,
-and differ only in the expected responses, line requests, ring words and end cycle.
+the same scenario, so they carry the same pixels, ring input words, resets and
+responder entries. They differ only in what is expected (responses, line requests,
+ring output words) and in the end cycle.
 
 Each record is 512 bits, with its kind in bits [511:504] and a cycle in [503:472].
 Revision B's files of the runs that measure the saving carry one more kind, which

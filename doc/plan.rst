@@ -799,9 +799,18 @@ values.
 stream (reference model)                                 revision A  revision B  saved
 =======================================================  ==========  ==========  ======
 40 warm identical pairs back to back, last response      85          45          40
-same, with the req_ready drop kept for identical pairs   85          84          1
+same, in a model copy that keeps the req_ready drop      85          84          1
 40 warm identical pairs offered every other cycle        87          84          3
+clamped_hits, 400 identical pairs                        805         405         400
+clamped_mixed, 314 identical pairs among 600 pixels      21,384      21,070      314
 =======================================================  ==========  ==========  ======
+
+The two bench runs give exactly 1 in the model. In clamped_mixed the misses, replays
+and bilinear pixels cost the same cycles in both revisions, because a saturated stream
+keeps T busy and the L1.5 port answers each request after the same delays. Both
+revisions also request the same lines in the same order. A stream with idle gaps, or
+with an invalidate or mode update whose apply cycle depends on when the pipeline
+drains, need not give an exact figure.
 
 
 Sizing
@@ -861,7 +870,8 @@ written from the specification by an engineer who writes no RTL.
   and coverage checks, and then the flow through placement with the placement
   checks and the early sign-off run on the placed database. ``make signoff``
   builds the block to GDS and runs the full sign-off and our own checks outside
-  CI. Revision B has no build target yet.
+  CI. Revision B has no build target yet. The reference model, the issue Murphi
+  model and the vectors take both revisions (see Revision B).
 
 .. list-table::
    :header-rows: 1
@@ -912,9 +922,10 @@ written from the specification by an engineer who writes no RTL.
        random wrap modes, coordinates anywhere in 16 bits, single lanes, idle gaps and
        a random L1.5 port
    * - clamped_hits
-     - a clamped-level workload that hits: the clamp levels of three textures are
-       warmed, then 400 identical pairs on levels of 1x1 to 16x16 texels with random
-       wrap modes and coordinates follow back to back. The 400 pairs are the
+     - a clamped-level workload that hits: two clamp levels are warmed (16x16 texels
+       in one half, one texel in the other), then 400 identical pairs with random wrap
+       modes follow back to back. The second lane's coordinates differ as sent by a
+       whole wrap period or lie further past a clamped edge. The 400 pairs are the
        measured stream
    * - clamped_mixed
      - a saturated clamped-level stream of 600 pixels, half of them identical pairs
@@ -976,18 +987,23 @@ stated waits is covered, not only the bench's responder.
        protocol, progress within 8 cycles
    * - issue
      - two lanes, two halves, two sets, five lines of two beats, stages A to O with
-       the skid buffer, replay, miss, fill, invalidate and core reset
+       the skid buffer, replay, miss, fill, invalidate and core reset, and with
+       REVISION_B set, four kinds of identical pair and the shared issue
      - data, response order, hit flags equal to a fresh probe, at most one request
-       per lane, counted hits within 8 cycles, progress
+       per lane, counted hits within 8 cycles, progress, and in revision B two lanes
+       of one half issued together only as an identical pair
 
 The runs recorded in model/murphi/README.rst give no error with every cover reached,
-33,272 states for linefill (1 s) and 915,056 states for issue (162 s on two threads),
-both inside the five-minute limit. Ten negative runs each remove one rule and each end
-in a counterexample. The models leave out footprints of more than one line, texel
-values and the crossbar, eight beats in the issue model, port waits longer than
-stated, the ring and its crossings, and revision B.
+33,272 states for linefill (1 s), 915,056 states for issue (162 s on two threads) and
+1,194,376 for issue in revision B (249 s on a loaded machine), all inside the
+five-minute limit. Thirteen negative runs each remove one rule and each end in a
+counterexample. The models leave out footprints of more than one line, texel values
+and the crossbar, eight beats in the issue model, port waits longer than stated, the
+ring and its crossings, and five of the nine kinds of identical pair, which mirror the
+four that are kept.
 
-Writing the models fixed these rules, which are now part of this specification.
+Writing the models fixed these rules, which are now part of this specification. The
+last two come from revision B's setting.
 
 - A presented line request stays unchanged until it is taken, and only a core reset
   withdraws it.
@@ -997,6 +1013,10 @@ Writing the models fixed these rules, which are now part of this specification.
   of both lanes.
 - The L1.5 port is never reset without the core.
 - The fill-slot guard never acts (see Misses and fills).
+- A shared issue needs both lanes ready in that cycle, hits included, because equal
+  bank words alone allow two lines of one tag entry.
+- An identical pair keeps the miss order of two lanes in one half, and req_ready still
+  drops for every other collision pixel.
 
 The linefill model also found a case in the design. A beat of a request taken before
 a short core reset that arrives long after it can be written as row 0 of a request

@@ -30,6 +30,7 @@ class Pixel:
         self.accept = None
         self.first_hit = None
         self.collide = None
+        self.shared = False
         self.load_t = None
 
 
@@ -47,16 +48,22 @@ class Lane:
         self.lines = shape["lines"]
         self.banks = shape["banks"]
         self.corner_bank = shape["corner_bank"]
+        self.issue_words = shape["issue_words"]
         self.keys = [None if line is None else (self.slot, self.level, line["tag"]) for line in self.lines]
 
 
 class Stage:
     """A pixel in F or T."""
 
-    def __init__(self, pixel, lanes):
+    def __init__(self, pixel, lanes, revision="A"):
         self.pixel = pixel
         self.lanes = lanes
         self.collide = lanes[0] is not None and lanes[1] is not None and lanes[0].half == lanes[1].half
+        # Revision B: a trilinear pixel whose lanes give equal bank words and texel selects
+        # at F may issue both lanes in one cycle, so only the other collisions replay.
+        self.identical = (revision == "B" and self.collide and pixel.trilinear
+                          and lanes[0].issue_words == lanes[1].issue_words)
+        self.replay = self.collide and not self.identical
         self.issued = [False, False]
         self.requested = [[False] * 4, [False] * 4]
         self.missed = [False, False]
@@ -67,7 +74,10 @@ class Stage:
 # CORE DOMAIN
 
 class Core:
-    def __init__(self, tag_sets=16):
+    def __init__(self, tag_sets=16, revision="A"):
+        if revision not in ("A", "B"):
+            raise ModelError(f"unknown revision {revision}")
+        self.revision = revision
         self.tag_sets = tag_sets
         self.set_bits = 4 if tag_sets == 16 else 3
         self.banks = [[dict() for _ in range(4)] for _ in range(2)]
@@ -149,14 +159,16 @@ class Core:
                     continue
                 allhit[i] = all(t.hit[i])
                 lane_ready[i] = not t.issued[i] and allhit[i] and lane.half != fill_half
-            if t.collide:
+            if t.replay:
                 issue = [lane_ready[0], lane_ready[1] and not lane_ready[0]]
             else:
                 issue = lane_ready
+            if t.collide and issue[0] and issue[1]:
+                t.pixel.shared = True
             done = all(lane is None or t.issued[i] or issue[i] for i, lane in enumerate(t.lanes))
         advance = t is None or done
         if t is not None and not advance:
-            replay_hold = t.collide and t.first and allhit[0] and allhit[1] and issue[0]
+            replay_hold = t.replay and t.first and allhit[0] and allhit[1] and issue[0]
             if not replay_hold:
                 log.miss_holds.append(e)
 
@@ -299,7 +311,7 @@ class Core:
         # REQUEST STAGES A, F AND T
         a_pending = self.a_pending()
         head = self.skid if self.skid is not None else (self.a_pixel if a_pending else None)
-        f_entering_collides = advance and self.f is not None and self.f.collide
+        f_entering_collides = advance and self.f is not None and self.f.replay
         if advance:
             f_next = self.build_f(head, cdc["core_modes"]) if head is not None else None
             skid_next = self.a_pixel if (self.skid is not None and a_pending) else None
@@ -338,7 +350,7 @@ class Core:
         for i in range(2):
             if (pixel.lane_valid >> i) & 1:
                 lanes[i] = Lane(pixel.source["lanes"][i], modes, self.tag_sets)
-        stage = Stage(pixel, lanes)
+        stage = Stage(pixel, lanes, self.revision)
         pixel.collide = stage.collide
         return stage
 
@@ -392,7 +404,7 @@ class Log:
         # cycle before a reset edge is never seen.
         if e + 1 in self.core_rst_edges:
             return
-        counted = bool(pixel.lane_valid and pixel.first_hit and not pixel.collide
+        counted = bool(pixel.lane_valid and pixel.first_hit and (pixel.shared or not pixel.collide)
                        and not any(pixel.accept < hold <= pixel.load_t for hold in self.miss_holds))
         self.responses.append(dict(cycle=e, accept=pixel.accept, trilinear=pixel.trilinear,
                                    lane_valid=pixel.lane_valid, texels=list(texels),
@@ -407,7 +419,7 @@ def event_edges(events, extra):
     return edges
 
 
-def simulate(scenario, tag_sets=16):
+def simulate(scenario, tag_sets=16, revision="A"):
     end = scenario["end_cycle"]
     core_low = event_edges(scenario["core_resets"], 0)
     core_rst = event_edges(scenario["core_resets"], 2)
@@ -416,7 +428,7 @@ def simulate(scenario, tag_sets=16):
     ring_in = {cycle: (first, data) for cycle, first, data in scenario["ring_in"]}
     pixels = [Pixel(k, source) for k, source in enumerate(scenario["pixels"])]
 
-    core = Core(tag_sets)
+    core = Core(tag_sets, revision)
     ring = RingModel()
     responder = Responder(scenario["responder"])
     log = Log(core_rst)

@@ -77,8 +77,19 @@ def footprint(u, v, level, wrap_u, wrap_v, line_base, log2w, log2h, tag_sets=16)
         banks[b] = dict(line=p, word=(slot << 2) | ((y >> 1) & 3), sel=(x >> 1) & 3)
         corner_bank.append(b)
 
+    # Every bank gets a word at F, also a bank that no corner uses. Its texel is taken from
+    # the corner coordinates of the bank's own parity, or from x0 (y0) when x0 = x1 (y0 = y1).
+    issue_words = []
+    for b in range(4):
+        x = x0 if (x0 & 1) == (b & 1) else x1
+        y = y0 if (y0 & 1) == (b >> 1) else y1
+        lx = x >> 3
+        ly = y >> 3
+        slot = ((2 * (ly & 1) + (lx & 1)) << set_bits) | set_index(lx, ly, tag_sets)
+        issue_words.append(((slot << 2) | ((y >> 1) & 3), (x >> 1) & 3))
+
     return dict(half=half_select(level, line_base), corners=corners, lines=lines,
-                banks=banks, corner_bank=corner_bank)
+                banks=banks, corner_bank=corner_bank, issue_words=issue_words)
 
 
 def texel(line, x, y):

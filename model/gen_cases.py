@@ -21,6 +21,8 @@ KIND_RING_OUT = 0x06
 KIND_CORE_RESET = 0x07
 KIND_RING_RESET = 0x08
 KIND_END = 0x09
+KIND_MEASURE = 0x0A
+REVISIONS = ("A", "B")
 
 
 def record(kind, cycle, fields=0):
@@ -90,6 +92,23 @@ def case_records(scenario, result):
                 if ring_word_read_before_end(word[0], end)]
     records.append(record(KIND_END, end))
     return records
+
+
+def measure_record(measure, spans):
+    fields = measure["pairs"] & 0xFFFFFFFF
+    fields |= (measure["first"] & 0xFFFFFFFF) << 32
+    fields |= (measure["last"] & 0xFFFFFFFF) << 64
+    fields |= (spans["A"] & 0xFFFFFFFF) << 96
+    fields |= (spans["B"] & 0xFFFFFFFF) << 128
+    return record(KIND_MEASURE, 0, fields)
+
+
+def stream_span(result, measure):
+    """Cycles from the acceptance of the stream's first pixel to the response of its last."""
+    answered = {response["pixel"]: response for response in result["responses"]}
+    if measure["first"] not in answered or measure["last"] not in answered:
+        return None
+    return answered[measure["last"]]["cycle"] - answered[measure["first"]]["accept"]
 
 
 def case_text(records):
@@ -393,6 +412,57 @@ def scenario_claims(scenario, result, checked, notes):
     return problems
 
 
+def revision_claims(scenario, results, measure):
+    """What the revision B runs set out to show, on both revisions' model runs."""
+    problems = []
+    name = scenario["name"]
+    pixels = scenario["pixels"]
+
+    if measure is not None:
+        # The revision changes neither the miss order nor the lines, so a stream without
+        # updates or resets requests the same lines in turn in both.
+        lines = [[address for cycle, address in results[revision]["line_requests"]] for revision in REVISIONS]
+        if lines[0] != lines[1]:
+            problems.append("the two revisions request different lines")
+        stream = [results["B"]["responses"][k] for k in range(len(results["B"]["responses"]))
+                  if measure["first"] <= results["B"]["responses"][k]["pixel"] <= measure["last"]]
+        misses = [cycle for cycle, address in results["B"]["line_requests"]
+                  if cycle >= stream[0]["accept"]] if stream else []
+        collide = [k for k in range(measure["first"], measure["last"] + 1) if pixels[k]["lane_valid"] == 3
+                   and half_of(pixels[k]["lanes"][0]) == half_of(pixels[k]["lanes"][1])]
+        bilinear = [k for k in collide if not pixels[k]["trilinear"]]
+        print(f"  stream: {len(stream)} pixels, {len(misses)} line requests, {len(collide)} same-half pixels, "
+              f"{len(bilinear)} of them bilinear")
+        if name == "clamped_hits" and (misses or not all(r["latency_counted"] for r in stream)):
+            problems.append("the all-hit stream misses or has a response that is not a counted hit")
+        if name == "clamped_mixed" and not (misses and bilinear):
+            problems.append("the mixed stream has no miss or no bilinear replay")
+        spans = {revision: stream_span(results[revision], measure) for revision in REVISIONS}
+        if None in spans.values():
+            problems.append(f"measured stream not answered in full ({spans})")
+        else:
+            saved = (spans["A"] - spans["B"]) / measure["pairs"]
+            print(f"  measured stream: {measure['pairs']} identical pairs, revision A {spans['A']} cycles, "
+                  f"revision B {spans['B']}, cycles_saved_per_identical_pair {saved:g}")
+            if saved != 1:
+                problems.append(f"{saved:g} cycles saved per identical pair, not exactly 1")
+    if name == "identical_pairs":
+        first = scenario["notes_claims"]["back to back"]
+        stream = dict(first=first, last=first + 39)
+        spans = {revision: stream_span(results[revision], stream) for revision in REVISIONS}
+        print(f"  40 warm pairs back to back: last response {spans['A']} cycles after the first acceptance "
+              f"in revision A, {spans['B']} in revision B")
+        if spans != {"A": 85, "B": 45}:
+            problems.append(f"40 warm pairs back to back end after {spans}, expected 85 and 45")
+        cold_warm = [0, 1, 2, 3, 4, 5]
+        for revision, latency in (("A", 7), ("B", 6)):
+            answered = {r["pixel"]: r for r in results[revision]["responses"]}
+            warm = [answered[k]["cycle"] - answered[k]["accept"] for k in cold_warm[1::2]]
+            if warm != [latency] * 3:
+                problems.append(f"revision {revision}: warm review pairs answered after {warm} cycles")
+    return problems
+
+
 def summary(scenario, result):
     responses = result["responses"]
     peak = [response for response in responses if response["peak"]]
@@ -448,23 +518,41 @@ def main():
     if unknown:
         raise SystemExit(f"unknown scenarios: {', '.join(sorted(unknown))}")
 
+    # Revision A's vectors stay where its bench reads them, and revision B's go beside them.
     out = pathlib.Path(arguments.out)
-    out.mkdir(parents=True, exist_ok=True)
+    folders = {"A": out, "B": out / "revb"}
+    for folder in folders.values():
+        folder.mkdir(parents=True, exist_ok=True)
     failed = 0
     stale = []
     for scenario in built:
         if scenario["name"] not in wanted:
             continue
         notes = scenario.pop("notes", {})
-        scenario, result = settle(scenario, enif_model.simulate)
-        path = out / f"{scenario['name']}.hex"
-        if arguments.check:
-            if not path.exists() or path.read_text() != case_text(case_records(scenario, result)):
-                stale.append(path.name)
-        else:
-            write_case(path, case_records(scenario, result))
-        print(summary(scenario, result))
-        problems = spec_check(scenario, result, notes)
+        measure = notes.get("measure")
+        settled = {}
+        results = {}
+        for revision in REVISIONS:
+            def simulate(run, revision=revision):
+                return enif_model.simulate(run, revision=revision)
+            settled[revision], results[revision] = settle(scenario, simulate)
+        for revision in REVISIONS:
+            records = case_records(settled[revision], results[revision])
+            if revision == "B" and measure is not None:
+                spans = {name: stream_span(results[name], measure) or 0 for name in REVISIONS}
+                records.insert(-1, measure_record(measure, spans))
+            path = folders[revision] / f"{scenario['name']}.hex"
+            if arguments.check:
+                if not path.exists() or path.read_text() != case_text(records):
+                    stale.append(str(path.relative_to(out)))
+            else:
+                write_case(path, records)
+            print(f"revision {revision} " + summary(settled[revision], results[revision]))
+            problems = spec_check(settled[revision], results[revision], notes)
+            for problem in problems:
+                print(f"  spec check, revision {revision}: {problem}")
+            failed += len(problems)
+        problems = revision_claims(dict(scenario, notes_claims=notes.get("claims", {})), results, measure)
         for problem in problems:
             print(f"  spec check: {problem}")
         failed += len(problems)

@@ -141,6 +141,7 @@ class Builder:
         self.epochs = []
         self.unsettled = None
         self.claims = {}
+        self.measure = None
 
     # RING
     def frame(self, kind, address, data=0, hop=0, at=None):
@@ -289,7 +290,7 @@ class Builder:
     def build(self, end_cycle=None):
         return dict(name=self.name, pixels=self.pixels, responder=self.responder, ring_in=sorted(self.ring_in),
                     core_resets=self.core_resets, ring_resets=self.ring_resets, end_cycle=end_cycle,
-                    notes=dict(epochs=self.epochs, claims=dict(self.claims)))
+                    notes=dict(epochs=self.epochs, claims=dict(self.claims), measure=self.measure))
 
 
 # TEXTURES
@@ -988,6 +989,168 @@ def random_traffic():
     return builder.build()
 
 
+# CLAMPED LEVELS
+# Both level-requests of a trilinear pixel clamped at the coarsest level. The second lane's
+# coordinates are moved by a whole period of the wrap, or further past a clamped edge, so
+# that the pair differs as sent and is identical only after the wrap.
+
+def wrapped_alike(rng, t, size, mode):
+    if size == 1:
+        return rng.randrange(-40, 40)
+    if mode == REPEAT:
+        return t + size * rng.randrange(-2, 3)
+    if mode == MIRROR:
+        return t + 2 * size * rng.randrange(-2, 3)
+    if t >= size - 1:
+        return t + rng.randrange(20)
+    if t <= -1:
+        return t - rng.randrange(20)
+    return t
+
+
+def clamped_pair(builder, rng, texture, level):
+    width, height = texture.size(level)
+    wrap_u = rng.choice([REPEAT, MIRROR, CLAMP, CLAMP_OTHER])
+    wrap_v = rng.choice([REPEAT, MIRROR, CLAMP, CLAMP_OTHER])
+    u = rng.randrange(-3 * width // 2 - 2, 3 * width // 2 + 2)
+    v = rng.randrange(-3 * height // 2 - 2, 3 * height // 2 + 2)
+    first = builder.lane(texture, level, u, v, wrap_u, wrap_v)
+    second = builder.lane(texture, level, wrapped_alike(rng, u, width, min(wrap_u, CLAMP)),
+                          wrapped_alike(rng, v, height, min(wrap_v, CLAMP)), wrap_u, wrap_v)
+    builder.add([first, second], trilinear=True)
+
+
+def measured(builder, first, pairs):
+    builder.measure = dict(first=first, last=len(builder.pixels) - 1, pairs=pairs)
+
+
+def clamped_hits():
+    rng = random.Random(88)
+    builder = Builder("clamped_hits", [(0, 3, 0)])
+    builder.program([ROCK, TERRAIN])
+
+    # Clamp levels: 16 x 16 texels (four lines) in half 0, one texel in half 1
+    clamps = [(TERRAIN, 8), (ROCK, 8)]
+    for texture, level in clamps:
+        builder.identical(texture, level, 7, 7)
+    builder.drain()
+
+    # The measured stream, every pair offered in the cycle after the previous one is taken
+    first = len(builder.pixels)
+    for k in range(400):
+        texture, level = rng.choice(clamps)
+        clamped_pair(builder, rng, texture, level)
+    measured(builder, first, 400)
+    builder.wait(100)
+    builder.read_counters()
+    return builder.build()
+
+
+def clamped_mixed():
+    rng = random.Random(61)
+    builder = Builder("clamped_mixed", [(0, 3, 0), (1, 9, 1), (2, 5, 0), (0, 30, 2)])
+    builder.program(COMMON)
+
+    # Clamp levels of 1 x 1 to 16 x 16 texels that share tag entries, so pairs evict each other
+    first = len(builder.pixels)
+    pairs = 0
+    for k in range(600):
+        texture = rng.choice(COMMON)
+        coarsest = max(texture.log2w, texture.log2h)
+        choice = rng.random()
+        if choice < 0.5:
+            clamped_pair(builder, rng, texture, coarsest - rng.choice([0, 0, 1, 2, 3]))
+            pairs += 1
+        elif choice < 0.65:
+            builder.trilinear(texture, rng.randrange(coarsest), rng.randrange(64), rng.randrange(64))
+        elif choice < 0.85:
+            level = rng.randrange(coarsest)
+            other = texture if rng.random() < 0.6 else rng.choice(COMMON)
+            builder.bilinear(builder.lane(texture, level, rng.randrange(64), rng.randrange(64)),
+                             builder.lane(other, level, rng.randrange(64), rng.randrange(64)))
+        else:
+            single = builder.lane(texture, rng.randrange(coarsest + 1), rng.randrange(64), rng.randrange(64))
+            builder.bilinear(*([single, None] if rng.random() < 0.5 else [None, single]))
+    measured(builder, first, pairs)
+    builder.wait(100)
+    builder.read_counters()
+    return builder.build()
+
+
+def identical_pairs():
+    builder = Builder("identical_pairs", [(0, 3, 0)])
+    builder.program([ROCK, BRICK, TERRAIN, COLUMN])
+
+    def pair(texture, level, u, v, second_u=None, sidebands=None):
+        first = builder.lane(texture, level, u, v)
+        second = builder.lane(texture, level, u if second_u is None else second_u, v)
+        if sidebands:
+            first["sideband"], second["sideband"] = sidebands
+        builder.add([first, second], trilinear=True)
+
+    # A level one texel wide with u = 0 and u = 5, then a pair that differs only in
+    # sideband, each cold and then warm
+    for texture, level, v in ((COLUMN, 12, 0), (COLUMN, 4, 100)):
+        for k in range(2):
+            pair(texture, level, 0, v, second_u=5)
+            builder.drain()
+    for k in range(2):
+        pair(ROCK, 8, 0, 0, sidebands=(0x0001, 0x0002))
+        builder.drain()
+
+    # Four cold lines for one pair, requested once each
+    pair(TERRAIN, 8, 7, 7)
+    builder.drain()
+
+    # Forty warm pairs back to back
+    builder.claims["back to back"] = len(builder.pixels)
+    for k in range(40):
+        pair(TERRAIN, 8, k % 9, 3)
+    builder.drain()
+
+    # Behind three replaying pixels, then a clean hit
+    for u in range(0, 16, 4):
+        builder.trilinear(BRICK, 0, u, 4)
+    builder.drain()
+    for gap in (0, 1, 2):
+        for k in range(3):
+            builder.bilinear(builder.lane(BRICK, 0, 4 + k, 4), builder.lane(BRICK, 0, 8 - k, 5))
+            builder.wait(gap)
+        pair(TERRAIN, 8, 3, 3)
+        builder.trilinear(BRICK, 0, 6, 4)
+        builder.wait(30)
+
+    # Equal bank words on two textures' lines of one tag entry, cold and with either line warm
+    for warm in (None, (ROCK, 8), (TERRAIN, 11)):
+        if warm is not None:
+            pair(*warm, 0, 0)
+        builder.add([builder.lane(ROCK, 8, 0, 0), builder.lane(TERRAIN, 11, 0, 0)], trilinear=True)
+        builder.drain()
+
+    # Identical lanes of a bilinear transfer replay in both revisions
+    first = builder.lane(ROCK, 8, 0, 0)
+    builder.add([first, dict(first, sideband=first["sideband"] ^ 0xFFFF)])
+    builder.drain()
+
+    # Pairs around an invalidate, which makes the next pairs miss again
+    for k in range(20):
+        pair(TERRAIN, 8, k % 16, 9)
+    builder.invalidate()
+    for k in range(6):
+        pair(TERRAIN, 8, 2 * k, 9)
+    builder.drain()
+
+    # A core reset, with a pair offered in the first cycle after it
+    edge = builder.cycle + 10
+    builder.core_reset(edge, 1)
+    builder.cycle = edge + 1
+    pair(TERRAIN, 8, 5, 5)
+    pair(TERRAIN, 8, 5, 5)
+    builder.wait(100)
+    builder.read_counters()
+    return builder.build()
+
+
 def all_scenarios():
     return [smoke(), workload(), replay_sets(), wrap(), misses(), core_reset(), ring_reset(), ring(),
-            invalidate(), mip(), random_traffic()]
+            invalidate(), mip(), random_traffic(), clamped_hits(), clamped_mixed(), identical_pairs()]

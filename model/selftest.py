@@ -105,8 +105,8 @@ def check_counted_latency(name, result, limit=8):
     return counted
 
 
-def run(name, sc, **kw):
-    result = enif_model.simulate(sc)
+def run(name, sc, revision="A", **kw):
+    result = enif_model.simulate(sc, revision=revision)
     check_answered(name, sc, result, kw.get("lost", ()))
     check_texels(name, sc, result, kw.get("modes_of"))
     check_counted_latency(name, result)
@@ -207,6 +207,9 @@ def stream_latency(kinds, gaps, start=1200):
             pixels.append(bilinear(lane(4, 0, 0, 0, CHAIN_0), lane(6, 0, 0, 0, CHAIN_0), earliest=cycle))
         elif kind == "single":
             pixels.append(bilinear(lane(4, 0, 0, 0, CHAIN_0), None, earliest=cycle))
+        elif kind == "identical":
+            pixels.append(dict(earliest=cycle, trilinear=True, lane_valid=3, peak=False,
+                               lanes=[lane(4, 0, 0, 0, CHAIN_0, 0x0001), lane(4, 0, 0, 0, CHAIN_0, 0x0002)]))
         else:
             pixels.append(trilinear(4, 0, 0, CHAIN_0, chain_base(CHAIN_0, 1), earliest=cycle))
     return pixels
@@ -237,6 +240,50 @@ def test_r3_latency():
     check("r3_case", hit["latency_counted"] and hit["cycle"] - hit["accept"] <= 8,
           f"clean hit after three replays took {hit['cycle'] - hit['accept']}")
     return f"r3: {runs} short streams, longest counted hit {worst}; three replays then a hit: {hit['cycle'] - hit['accept']}"
+
+
+def test_revb_latency():
+    # Revision B lifts the ready drop for identical pairs, so the bound is checked again
+    # with them in every position of the stream. Streams without one run as in revision A.
+    warm = stream_latency(["pair", "tri"], [0, 0], start=MODE_START)
+    worst = 0
+    shared = 0
+    runs = 0
+    for kinds in itertools.product(("pair", "tri", "single", "identical"), repeat=4):
+        if "identical" not in kinds:
+            continue
+        for gaps in itertools.product((0, 1, 2), repeat=3):
+            sc = scenario("revb", warm + stream_latency(kinds, (0,) + gaps), MODES, end_cycle=1320)
+            result = enif_model.simulate(sc, revision="B")
+            runs += 1
+            if len(result["responses"]) != len(sc["pixels"]):
+                check("revb", False, f"unanswered pixels in {kinds} {gaps}")
+            counted = [r["cycle"] - r["accept"] for r in result["responses"] if r["latency_counted"]]
+            shared += sum(1 for r in result["responses"] if r["latency_counted"] and r["pixel"] >= 2
+                          and kinds[r["pixel"] - 2] == "identical")
+            worst = max([worst] + counted)
+            if counted and max(counted) > 8:
+                check("revb", False, f"latency {max(counted)} for {kinds} {gaps}")
+                return "revb: failed"
+    return f"revb: {runs} short streams with identical pairs, {shared} counted shared issues, longest counted hit {worst}"
+
+
+def test_revb_saving():
+    # Forty warm identical pairs back to back, and offered every other cycle.
+    text = []
+    for spacing in (0, 2):
+        pixels = stream_latency(["identical"], [0], start=MODE_START)
+        pixels += stream_latency(["identical"] * 40, [0] + [spacing] * 39, start=1200)
+        sc = scenario("revb_saving", pixels, MODES, end_cycle=1500)
+        spans = []
+        for revision in ("A", "B"):
+            result = run("revb_saving", sc, revision=revision)
+            answered = {r["pixel"]: r for r in result["responses"]}
+            spans.append(answered[40]["cycle"] - answered[1]["accept"])
+        text.append(f"{spans[0]} and {spans[1]}")
+        expected = [85, 45] if spacing == 0 else [87, 84]
+        check("revb_saving", spans == expected, f"spacing {spacing}: {spans}, expected {expected}")
+    return f"revb: 40 warm identical pairs end after {text[0]} cycles back to back, {text[1]} every other cycle"
 
 
 def test_r4_saturation():
@@ -306,7 +353,7 @@ def test_r11_ready_patterns():
 
 def main():
     tests = [test_smoke, test_replay, test_r1_aligned_chain, test_r2_same_set, test_r3_latency,
-             test_r4_saturation, test_r6_reset_in_miss, test_r8_mode_change, test_r9_reset_with_valid,
+             test_revb_latency, test_revb_saving, test_r4_saturation, test_r6_reset_in_miss, test_r8_mode_change, test_r9_reset_with_valid,
              test_r11_ready_patterns]
     passed = 0
     for test in tests:

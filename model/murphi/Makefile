@@ -6,9 +6,10 @@ CC ?= gcc
 CFLAGS ?= -std=c11 -O2 -mcx16
 RUMUR_FLAGS := --quiet --threads $(THREADS) --deadlock-detection off
 
-MODELS := linefill issue
+MODELS := linefill issue issue_revb
 LINEFILL_BUGS := BUG_VICTIM_AT_LAST_BEAT BUG_NO_READY_HOLD BUG_REGISTERED_READY BUG_SHARED_SLOT BUG_PORT_RESET_ALONE BUG_BEAT_FOR_PRESENTED
 ISSUE_BUGS := BUG_JOINT_ISSUE BUG_NO_READY_DROP BUG_HELD_STAGE_SKIPS_RESET BUG_NO_SHARED_FILL
+REVB_BUGS := BUG_SHARE_WITHOUT_HITS BUG_SHARE_CLEARS_COLLIDE BUG_NO_READY_DROP
 
 .PHONY: all bugs fill-slot clean tools
 .SECONDARY:
@@ -24,6 +25,14 @@ $(BUILD):
 
 # CLEAN MODELS
 $(BUILD)/%.c: %.m | $(BUILD) tools
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+# Revision B is the issue model with its revision switch set.
+$(BUILD)/issue_revb.m: issue.m | $(BUILD)
+	sed 's/^  REVISION_B: false;/  REVISION_B: true;/' $< > $@
+	grep -q '^  REVISION_B: true;' $@ || { echo "switch REVISION_B not found in issue.m"; rm -f $@; exit 1; }
+
+$(BUILD)/issue_revb.c: $(BUILD)/issue_revb.m | tools
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c
@@ -45,12 +54,13 @@ run-%: $(BUILD)/%.bin
 # NEGATIVE RUNS
 # Each bug switch is set in a copy of the model, and the run must end in a
 # counterexample. Its length is the number of clock edges in the trace.
-bugs: $(foreach bug,$(LINEFILL_BUGS),bug-linefill-$(bug)) $(foreach bug,$(ISSUE_BUGS),bug-issue-$(bug))
+bugs: $(foreach bug,$(LINEFILL_BUGS),bug-linefill-$(bug)) $(foreach bug,$(ISSUE_BUGS),bug-issue-$(bug)) \
+      $(foreach bug,$(REVB_BUGS),bug-issue_revb-$(bug))
 
 define negative_run
-bug-$(1)-$(2): $(1).m | $(BUILD) tools
+bug-$(1)-$(2): $(3) | $(BUILD) tools
 	@sed 's/^  $(2): false;/  $(2): true;/' $$< > $(BUILD)/$(1)_$(2).m
-	@grep -q '^  $(2): true;' $(BUILD)/$(1)_$(2).m || { echo "switch $(2) not found in $(1).m"; exit 1; }
+	@grep -q '^  $(2): true;' $(BUILD)/$(1)_$(2).m || { echo "switch $(2) not found in $$<"; exit 1; }
 	@$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$(1)_$(2).c $(BUILD)/$(1)_$(2).m
 	@$(CC) $(CFLAGS) -o $(BUILD)/$(1)_$(2).bin $(BUILD)/$(1)_$(2).c -lpthread
 	@timeout $(LIMIT_SECONDS) $(BUILD)/$(1)_$(2).bin > $(BUILD)/$(1)_$(2).log 2>&1; \
@@ -64,8 +74,9 @@ bug-$(1)-$(2): $(1).m | $(BUILD) tools
 .PHONY: bug-$(1)-$(2)
 endef
 
-$(foreach bug,$(LINEFILL_BUGS),$(eval $(call negative_run,linefill,$(bug))))
-$(foreach bug,$(ISSUE_BUGS),$(eval $(call negative_run,issue,$(bug))))
+$(foreach bug,$(LINEFILL_BUGS),$(eval $(call negative_run,linefill,$(bug),linefill.m)))
+$(foreach bug,$(ISSUE_BUGS),$(eval $(call negative_run,issue,$(bug),issue.m)))
+$(foreach bug,$(REVB_BUGS),$(eval $(call negative_run,issue_revb,$(bug),$(BUILD)/issue_revb.m)))
 
 # The fill slot never has to act, so the model must also pass without it.
 fill-slot: issue.m | $(BUILD) tools

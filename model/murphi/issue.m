@@ -1,6 +1,8 @@
 const
   LINES: 5;                            -- 0 and 1 share half 0 set 0, 2 is half 0 set 1, 3 and 4 share half 1 set 0
-  KINDS: 30;                           -- 1..5 one lane, 6..30 two lanes
+  KINDS: 34;                           -- 1..5 one lane, 6..30 two lanes, 31..34 identical pairs
+  PLAIN_KINDS: 30;
+  REVISION_B: false;                   -- shared issue of identical pairs
   BEATS: 2;
   SEQS: 8;
   LATENCY_LIMIT: 8;
@@ -15,6 +17,8 @@ const
   BUG_HELD_STAGE_SKIPS_RESET: false;
   BUG_NO_SHARED_FILL: false;
   BUG_NO_FILL_SLOT: false;
+  BUG_SHARE_WITHOUT_HITS: false;       -- revision B: share when lane 0 alone hits
+  BUG_SHARE_CLEARS_COLLIDE: false;     -- revision B: identical pairs fetch as two halves
 
 type
   lane_t: 0..1;
@@ -36,6 +40,7 @@ type
     valid: boolean;
     two: boolean;                      -- lane 1 carries a level-request
     line: array [lane_t] of line_t;
+    same: boolean;                     -- identical pair: equal bank words, so one tag entry
     seq: seq_t;                        -- place in the response order
     old: boolean;                      -- accepted before the last reset
     counted: boolean;                  -- hit at first probe, not replayed, never behind a miss
@@ -162,6 +167,21 @@ begin
   return pixel.valid & pixel.two & half_of(pixel.line[0]) = half_of(pixel.line[1]);
 end;
 
+-- A collision pixel that replays: every one in revision A, all but identical pairs in B.
+function replays(pixel: pixel_t): boolean;
+begin
+  return collide(pixel) & !pixel.same;
+end;
+
+-- Collision flag as the miss order sees it.
+function fetch_collide(pixel: pixel_t): boolean;
+begin
+  if BUG_SHARE_CLEARS_COLLIDE then
+    return replays(pixel);
+  end;
+  return collide(pixel);
+end;
+
 function accepted_count(): queue_count_t;
 begin
   if request.valid then
@@ -207,11 +227,14 @@ begin
   return true;
 end;
 
--- Two lanes of one half: lane 0 now, lane 1 replayed.
+-- Two lanes of one half: lane 0 now, lane 1 replayed, unless they are an identical pair.
 function issues(lane: lane_t): boolean;
 begin
-  if lane = 1 & collide(stage_t) & lane_ready(0) then
+  if lane = 1 & replays(stage_t) & lane_ready(0) then
     return false;
+  end;
+  if BUG_SHARE_WITHOUT_HITS & lane = 1 & pending_lane(1) & stage_t.same & lane_ready(0) then
+    return true;
   end;
   return lane_ready(lane);
 end;
@@ -224,7 +247,7 @@ end;
 -- In one half lane 0 fetches first, unless lane 1 already hits and goes ahead of it.
 function fetch_allowed(lane: lane_t): boolean;
 begin
-  if !collide(stage_t) then
+  if !fetch_collide(stage_t) then
     return true;
   end;
   if lane = 0 then
@@ -266,15 +289,29 @@ begin
   stage_x.valid := false;
 end;
 
+-- Kinds 31 to 34 are two-lane pixels whose lanes name one tag entry, marked as identical
+-- pairs. Equal bank words give one entry, on the same line or on two lines that share
+-- it. Pairs on lines 1 and 1, 2 and 2, or of half 1 other than 3 and 3 mirror these four.
 procedure decode(kind: kind_t; var pixel: pixel_t);
 begin
+  pixel.same := false;
   if kind <= LINES then
     pixel.two := false;
     pixel.line[0] := kind - 1;
-  else
+  elsif kind <= PLAIN_KINDS then
     pixel.two := true;
     pixel.line[0] := (kind - LINES - 1) / LINES;
     pixel.line[1] := (kind - LINES - 1) % LINES;
+  else
+    pixel.two := true;
+    pixel.same := true;
+    switch kind - PLAIN_KINDS
+      case 1: pixel.line[0] := 0; pixel.line[1] := 0;
+      case 2: pixel.line[0] := 0; pixel.line[1] := 1;
+      case 3: pixel.line[0] := 1; pixel.line[1] := 0;
+    else
+      pixel.line[0] := 3; pixel.line[1] := 3;
+    end;
   end;
 end;
 
@@ -513,6 +550,9 @@ begin
       stage_i.age := stage_t.age;
     end;
     stage_i.last := !hold;
+    if issue[0] & issue[1] & collide(stage_t) then
+      assert stage_t.same "two lanes of one half issued together without an identical pair";
+    end;
     for lane: lane_t do
       stage_i.lanes[lane] := issue[lane];
       if issue[lane] then
@@ -623,6 +663,7 @@ begin
       flags.requested[first] := true;
       flags.requests := flags.requests + 1;
       assert flags.requests <= 2 "a pixel requested more lines than it has lanes";
+      assert !flags.share_line | flags.requests <= 1 "a line of both lanes requested twice";
     else
       undefine choice.lane;
     end;
@@ -684,7 +725,7 @@ begin
       flags.share_line := entering.two & entering.line[0] = entering.line[1];
       flags.missed := !enter_hit[0] | (entering.two & !enter_hit[1]);
       flags.requests := 0;
-      if flags.missed | collide(entering) then
+      if flags.missed | replays(entering) then
         uncount(entering);
       end;
     else
@@ -721,7 +762,7 @@ begin
 
   -- REQUEST READY
   req_ready := !skid.valid & !update_pending;
-  if !hold & collide(entering) & !BUG_NO_READY_DROP then
+  if !hold & replays(entering) & !BUG_NO_READY_DROP then
     req_ready := false;
   end;
 
@@ -769,6 +810,7 @@ ruleset reset: boolean; offer: boolean; kind: kind_t; port_ready: boolean; launc
     -- The lines of a pixel are chosen as it enters T, because no stage before
     -- T looks at them. This keeps A and F from multiplying the state space.
     (kind > 0 -> (stage_f.valid & reset_left = 0 & !reset))
+    & (kind > PLAIN_KINDS -> REVISION_B)
     & (offer -> (req_ready & reset_left = 0 & !reset))
     & (port_ready -> (request.valid & reset_left = 0 & !reset))
     & ((request.valid & reset_left = 0 & !reset & ready_wait = READY_WAIT) -> port_ready)
@@ -806,3 +848,8 @@ cover "two lines outstanding" queue_count = 2;
 cover "hit at the latency bound" stage_x.valid & stage_x.complete & stage_x.counted & stage_x.age = LATENCY_LIMIT - 1;
 cover "pixel in the skid buffer" skid.valid;
 cover "update waiting for the pipeline" update_pending & stage_t.valid & flags.missed;
+cover "identical pair filled once, both lanes about to issue"
+  !REVISION_B | (stage_t.valid & stage_t.same & flags.share_line & flags.missed & flags.hit[0] & flags.hit[1]
+                 & !flags.issued[0]);
+cover "identical pair on two lines of one entry, lane 0 issued alone"
+  !REVISION_B | (stage_t.valid & stage_t.same & !flags.share_line & flags.issued[0] & !flags.issued[1]);

@@ -15,3 +15,9 @@ flow-13,2026-12-21,b4ce7fa,cts,,,,,,,,side run: delay buffers ahead of the regis
 flow-14,2026-12-21,0e8c09a,place,,,,,,,,side run: placement with a buffer on every scan port; chains of 364 to 369 shift and every scan port has a lone buffer
 flow-15,2026-12-21,7cc3674,grt,0.1,0.0,10.0,0,,5650,41930,side run to global route with SLEW_MARGIN 20 and buffered scan ports; worst input slew 314 to 257 ps; no scan port without a buffer; not routed
 flow-16,2026-12-21,7c44326,signoff,-12.9,-113.4,-2.0,0,0,5650,41930,make signoff from synthesis at 14 threads with the 20% slew margin and scan-port buffers; port buffers fixed; slew 24 pins at SS 27 at FF; setup -12.9 ps on 15 endpoints and hold -2.0 ps on 2; sign-off fails slack and electrical
+cts-01,2026-12-21,7c44326+,cts,-38.8,,-5.9,,,5493,41640,clock-tree stage from flow-16's placement on global-route parasitics; gates fed by a buffer a group from the trunk net and the delay buffers ahead of the register tree removed; SS latest 376.5 mean 340.8 skew 62.5 ps; FF latest 254.9 skew 57.5 ps; 3574 hold buffers
+cts-02,2026-12-21,7c44326+,cts,-21.4,,-3.5,,,5483,41522,clock-tree stage; -no_insertion_delay builds one tree with the gates as sinks and late gates move up the register tree; SS latest 343.3 mean 309.0 skew 73.8 ps; FF latest 223.0 skew 68.8 ps; 3471 hold buffers; skew too near 80 ps; dropped
+cts-03,2026-12-21,7c44326+,cts,-32.5,,-17.0,,,5483,41506,clock-tree stage; as cts-01 with the fork buffer removed and the feeds on a gate trunk buffer; gates 10 to 57 ps late; SS latest 350.6 mean 288.4 skew 85.2 ps; FF latest 234.2 ps; 3456 hold buffers; dropped
+cts-04,2026-12-21,7c44326+,cts,-33.0,,-1.7,,,5451,41067,clock-tree stage; fork and delay buffers removed and two gate feeds on the trunk net halfway to their gates; SS latest 321.4 mean 290.4 skew 59.8 ps; FF latest 214.5 mean 186.9 skew 52.8 ps; port spread 30.3 ps; 3010 hold buffers; chosen
+cts-05,2026-12-21,7c44326+,cts,-31.7,,-5.6,,,5460,41186,clock-tree stage; cts-04 with every clock gate an SLVT ICGx4; SS latest 325.6 skew 68.3 ps; FF latest 219.0 ps; 3123 hold buffers; dropped
+cts-06,2026-12-21,8f82b98,cts,-33.0,,-1.7,,,5451,41067,make cts hooks of 8f82b98 on flow-16's placement; the same tree and figures as cts-04

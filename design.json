@@ -68,7 +68,8 @@
       "+test=ring",
       "+test=invalidate",
       "+test=mip",
-      "+test=random"
+      "+test=random",
+      "+test=clamped_hits,clamped_mixed,identical_pairs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,6 +18,7 @@ module enif_tc_tb;
   localparam logic [7:0] KIND_CORE_RESET = 8'h07;
   localparam logic [7:0] KIND_RING_RESET = 8'h08;
   localparam logic [7:0] KIND_END = 8'h09;
+  localparam logic [7:0] KIND_MEASURE = 8'h0A;
 
   // DUT PORTS
   // Both resets start high so that driving them low at time 0 is an edge for the asynchronous clears.
@@ -85,8 +86,10 @@ module enif_tc_tb;
   int ring_out_records[$];
   int core_resets[$];
   int ring_resets[$];
+  int measure_records[$];
   int end_cycle = -1;
   string test_name;
+  string vector_folder = "tests/cases/";
   real period_ns;
 
   function automatic logic [7:0] kind_of(input int index);
@@ -149,7 +152,7 @@ module enif_tc_tb;
     bit stopped;
     for (int i = 0; i < RECORDS; i++)
       vectors[i] = '0;
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {vector_folder, test_name, ".hex"};
     $readmemh(path, vectors);
     stopped = 1'b0;
     for (int i = 0; i < RECORDS && !stopped; i++) begin
@@ -164,6 +167,7 @@ module enif_tc_tb;
         KIND_CORE_RESET: core_resets.push_back(i);
         KIND_RING_RESET: ring_resets.push_back(i);
         KIND_END: end_cycle = cycle_of(i);
+        KIND_MEASURE: measure_records.push_back(i);
         default: mismatch($sformatf("vector file %s: record %0d has unknown kind %02h", path, i, kind_of(i)));
       endcase
     end
@@ -326,6 +330,7 @@ module enif_tc_tb;
   int peak_first = -1;
   int peak_last = -1;
   int longest_hit = -1;
+  int response_cycles[$];
 
   function automatic logic [255:0] texels_out();
     return {tex_texel_7, tex_texel_6, tex_texel_5, tex_texel_4, tex_texel_3, tex_texel_2, tex_texel_1, tex_texel_0};
@@ -338,6 +343,7 @@ module enif_tc_tb;
     logic [255:0] expected_texels;
     texels = texels_out();
     responses_seen++;
+    response_cycles.push_back(cycle);
     if (next_response >= response_records.size()) begin
       mismatch($sformatf("cycle %0d: unexpected response, sideband %04h %04h", cycle, tex_sideband_1, tex_sideband_0));
       return;
@@ -449,7 +455,7 @@ module enif_tc_tb;
       cycle++;
       @(negedge clk);
     end
-    finish_test();
+    segment_over = 1'b1;
   endtask
 
   // RING SIDE
@@ -525,8 +531,99 @@ module enif_tc_tb;
     end
   endtask
 
+  // SAVING PER IDENTICAL PAIR
+  // Revision A's span comes from its own vector file of the same name, which revision A's bench
+  // checks response by response, so the pixels of both files must be the same.
+  logic [511:0] reference [0:RECORDS-1];
+
+  function automatic string base_name(input string name);
+    for (int i = name.len() - 1; i >= 0; i--)
+      if (name.getc(i) == "/")
+        return name.substr(i + 1, name.len() - 1);
+    return name;
+  endfunction
+
+  function automatic int revision_a_span(input string path, input int first, input int last);
+    int pixels[$];
+    int responses[$];
+    bit stopped;
+    for (int i = 0; i < RECORDS; i++)
+      reference[i] = '0;
+    $readmemh(path, reference);
+    stopped = 1'b0;
+    for (int i = 0; i < RECORDS && !stopped; i++)
+      case (reference[i][511:504])
+        KIND_STOP: stopped = 1'b1;
+        KIND_PIXEL: pixels.push_back(i);
+        KIND_RESPONSE: responses.push_back(i);
+        default: ;
+      endcase
+    if (pixels.size() != pixel_records.size()) begin
+      mismatch($sformatf("%s has %0d pixels, %s has %0d", path, pixels.size(), test_name, pixel_records.size()));
+      return -1;
+    end
+    for (int k = first; k <= last; k++)
+      if (reference[pixels[k]] != vectors[pixel_records[k]]) begin
+        mismatch($sformatf("pixel %0d differs between %s and %s", k, path, test_name));
+        return -1;
+      end
+    // Every pixel is answered in order, so response k belongs to pixel k when none is dropped.
+    if (responses.size() != pixels.size()) begin
+      mismatch($sformatf("%s answers %0d of %0d pixels, so its stream cannot be located", path, responses.size(),
+                         pixels.size()));
+      return -1;
+    end
+    return int'(reference[responses[last]][503:472]) - int'(reference[responses[first]][431:400]);
+  endfunction
+
+  function automatic void measure_streams();
+    int record;
+    int pairs;
+    int first;
+    int last;
+    int model_a;
+    int model_b;
+    int span_a;
+    int span_b;
+    string path;
+    path = {"tests/cases/", base_name(test_name), ".hex"};
+    foreach (measure_records[m]) begin
+      record = measure_records[m];
+      pairs = int'(vectors[record][31:0]);
+      first = int'(vectors[record][63:32]);
+      last = int'(vectors[record][95:64]);
+      model_a = int'(vectors[record][127:96]);
+      model_b = int'(vectors[record][159:128]);
+      if (pairs <= 0 || first > last || last >= pixel_records.size()) begin
+        mismatch($sformatf("measure record %0d: %0d pairs over pixels %0d to %0d", record, pairs, first, last));
+        continue;
+      end
+      // The span is taken from what the RTL did, so it is measured even when responses mismatch.
+      if (response_records.size() != pixel_records.size() || first >= acceptance.size()
+          || last >= response_cycles.size()) begin
+        mismatch($sformatf("measured stream of pixels %0d to %0d was not answered in full", first, last));
+        continue;
+      end
+      span_b = response_cycles[last] - acceptance[first];
+      span_a = revision_a_span(path, first, last);
+      if (span_a < 0)
+        continue;
+      if (span_a != model_a)
+        mismatch($sformatf("revision A's stream takes %0d cycles in %s, the measure record says %0d", span_a, path,
+                           model_a));
+      if (span_b != model_b)
+        mismatch($sformatf("measured stream took %0d cycles, the model %0d", span_b, model_b));
+      $display("test %s: stream of pixels %0d to %0d with %0d identical pairs, %0d cycles in revision A, %0d measured",
+               test_name, first, last, pairs, span_a, span_b);
+      $display("FIGURE cycles_saved_per_identical_pair %0.6f", real'(span_a - span_b) / real'(pairs));
+    end
+  endfunction
+
   // END OF TEST
-  function automatic void finish_test();
+  int run_longest_hit = -1;
+  bit print_hit_latency = 1'b0;
+
+  function automatic void end_segment();
     real peak;
     if (next_response < response_records.size())
       mismatch($sformatf("%0d expected responses not seen, the first at cycle %0d", response_records.size() - next_response,
@@ -540,7 +637,7 @@ module enif_tc_tb;
 
     $display("test %s: %0d responses, %0d line requests, %0d ring words checked, %0d of %0d pixels accepted",
              test_name, responses_seen, lines_seen, ring_words_seen, next_pixel, pixel_records.size());
-    if (test_name == "workload") begin
+    if (base_name(test_name) == "workload") begin
       if (peak_first < 0)
         mismatch("no response of the peak window was seen");
       else begin
@@ -552,25 +649,111 @@ module enif_tc_tb;
       else
         $display("FIGURE hit_latency_cycles %0d", longest_hit);
     end
+    measure_streams();
+    if (longest_hit > run_longest_hit)
+      run_longest_hit = longest_hit;
+  endfunction
 
+  function automatic void finish_run();
+    if (print_hit_latency) begin
+      if (run_longest_hit < 0)
+        mismatch("no counted hit was seen");
+      else
+        $display("FIGURE hit_latency_cycles %0d", run_longest_hit);
+    end
     if (mismatches == 0)
       $display("BENCH PASS");
     else begin
-      $display("test %s: %0d mismatches", test_name, mismatches);
+      $display("test %s: %0d mismatches", test_list, mismatches);
       $display("BENCH FAIL");
     end
     $finish;
   endfunction
 
-  // CLOCKS AND START
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "smoke";
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.176;
+  // SEGMENTS
+  // A run may replay several vector files, one after another, each from a stopped clock and both
+  // resets high, as at time 0. State the resets leave alone carries over, as a random start would.
+  string test_list;
+  string tests[$];
+  bit segment_over;
+
+  function automatic void split_tests(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic void clear_state();
+    pixel_records.delete();
+    response_records.delete();
+    responder_records.delete();
+    line_records.delete();
+    ring_in_records.delete();
+    ring_out_records.delete();
+    core_resets.delete();
+    ring_resets.delete();
+    measure_records.delete();
+    end_cycle = -1;
+    next_pixel = 0;
+    last_acceptance = -1;
+    acceptance.delete();
+    request_count = 0;
+    wait_cycles = 0;
+    last_beat_cycle = -1;
+    beat_head = 0;
+    beat_tail = 0;
+    next_line = 0;
+    lines_seen = 0;
+    request_was_valid = 1'b0;
+    request_was_taken = 1'b0;
+    request_address = '0;
+    next_response = 0;
+    response_reported = 1'b0;
+    acceptance_index = 0;
+    responses_seen = 0;
+    held_lane_valid = '0;
+    held_trilinear = 1'b0;
+    held_texels = '0;
+    held_sideband = '0;
+    peak_texels = 0;
+    peak_first = -1;
+    peak_last = -1;
+    longest_hit = -1;
+    response_cycles.delete();
+    next_ring_in = 0;
+    next_ring_out = 0;
+    ring_reported = 1'b0;
+    ring_words_seen = 0;
+    segment_over = 1'b0;
+
+    clk = 1'b0;
+    rst_n = 1'b1;
+    ring_clk = 1'b0;
+    ring_rst_n = 1'b1;
+    req_valid = 1'b0;
+    req_trilinear = 1'b0;
+    req_lane_valid = 2'b00;
+    {req_u_0, req_v_0, req_level_0, req_slot_0, req_wrap_u_0, req_wrap_v_0, req_line_base_0, req_sideband_0} = '0;
+    {req_u_1, req_v_1, req_level_1, req_slot_1, req_wrap_u_1, req_wrap_v_1, req_line_base_1, req_sideband_1} = '0;
+    mem_req_ready = 1'b0;
+    mem_fill_valid = 1'b0;
+    mem_fill_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_first = 1'b0;
+    ring_in_data = '0;
+  endfunction
+
+  task automatic run_segment();
+    int earlier;
+    clear_state();
+    earlier = mismatches;
     load_vectors();
-    if (mismatches != 0)
-      finish_test();
+    if (mismatches != earlier)
+      finish_run();
 
     fork
       forever begin
@@ -595,6 +778,33 @@ module enif_tc_tb;
         $finish;
       end
     join_none
+    wait (segment_over);
+    disable fork;
+    end_segment();
+    clear_state();
+  endtask
+
+  // START
+  initial begin
+    string revision;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "smoke";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    print_hit_latency = $test$plusargs("hit_latency");
+    if ($value$plusargs("revision=%s", revision)) begin
+      if (revision == "B")
+        vector_folder = "tests/cases/revb/";
+      else if (revision != "A")
+        mismatch($sformatf("unknown revision %s", revision));
+    end
+    split_tests(test_list);
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      run_segment();
+      #10;
+    end
+    finish_run();
   end
 
 endmodule

@@ -53,6 +53,24 @@ coverage:
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/ci_function
 
+# REVISION B FUNCTION
+# Each target first writes the patched RTL copy that design_revb.json names.
+REVB_CONFIG := signoff/enif_tc_revb.toml
+
+.PHONY: revb-bench revb-mutants revb-coverage revb-ci-function
+
+revb-bench: revb-rtl
+	signoff run $(REVB_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/revb_bench
+
+revb-mutants: revb-rtl
+	signoff run $(REVB_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/revb_mutants
+
+revb-coverage: revb-rtl
+	signoff run $(REVB_CONFIG) --only coverage -j $(SIGNOFF_CORES) --out build/revb_coverage
+
+revb-ci-function: revb-rtl
+	signoff run $(REVB_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/revb_ci_function
+
 -include flow/flow.mk
 -include flow/revb.mk
 include scripts/checks.mk

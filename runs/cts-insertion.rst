@@ -46,10 +46,10 @@ buffer (clkbuf_regs_0_clk)::
 
 The gates' tree is rooted at the centre of the gates, at (118, 63) um, while the clock's
 first buffer stands at (52, 17) um and six of the nine gates at x = 36 um. Their clock
-therefore runs 66 um east and 80 um back west, and the nine clock pins saw 143 to 230 ps. With the
-subtree below each gate the gated branches came out deeper than the register tree, and the
-latency balancer then put three delay buffers (delaybuf_6, 7 and 8) ahead of the fork buffer
-to match them. On flow-16's routed database (SS, extracted)::
+therefore runs 66 um east and 80 um back west, and the nine clock pins saw 143 to 230 ps.
+With the subtree below each gate the gated branches came out deeper than the register
+tree, and the latency balancer then put three delay buffers (delaybuf_6, 7 and 8) ahead of
+the fork buffer to match them. On flow-16's routed database (SS, extracted)::
 
   register tree  port 21.2, wire9206 43.4, delaybuf_6 79.8, delaybuf_7 104.1, delaybuf_8 125.9,
                  clkbuf_regs_0 146.8, clkbuf_0_clk_regs 171.8 ... leaf 369.1 ps
@@ -66,7 +66,7 @@ Attempts
 - cts-01: after the tree is built, the delay buffers ahead of the fork buffer are removed,
   the gates leave the gates' tree (whose buffers are then deleted), and each group of gates
   within 60 um gets a feed buffer at its centre, driven from the trunk net. The gates were
-  then early, and the existing balancing padded them with 2 or 3 delay buffers each. The
+  then early, and the existing balancing padded them with 1 to 3 delay buffers each. The
   register tree gained only 31 ps, because the trunk net now also ran to the three feeds,
   east and west, and took 74 ps to reach the fork buffer.
 - cts-02: ``clock_tree_synthesis -no_insertion_delay`` (in CTS_ARGS), which builds one tree
@@ -118,28 +118,37 @@ now builds cts-04's tree. Its own log lines::
   [INFO FLW-0056] clock_gate_feed_1 drives 3 clock gates
   [INFO FLW-0053] stage_f.g_gate\[1\].lane_gate.gate: registers -12.4 ps from the ungated mean
 
+We also ran the flow's global route step (do-5_1_grt, 4 threads, 9.5 minutes, 345 s of it
+in pin access) on cts-06. It gave no overflow, and its repair left setup at +1.1 ps on the
+same endpoint and added 248 hold buffers. flow-16's own global route had ended at +0.1 ps
+with 276 hold buffers::
+
+  [INFO RSZ-0094] Found 207 endpoints with setup violations.
+      final |       4 |      25 |        4 |      0 |     0 |    +0.0% |    1.109 |        0.0 |        0.0 |      0 | stage_f.g_register\[0\].lane_fields\[188\]$_DFF_P_/D
+  [INFO RSZ-0032] Inserted 248 hold buffers.
+
 If the 34 ps seen on flow-16 holds, cts-04 would route at about 288 ps latest and 254 ps
-mean. Its latest register is now ungated, and the register tree sets the figure: about 105 ps
-from the pin to the output of the register tree's root buffer, then 170 to 215 ps over six
-more buffer levels.
+mean. Its latest register is now ungated, and the register tree sets the figure: about
+105 ps from the pin to the output of the register tree's root buffer, then 170 to 215 ps
+over six more buffer levels.
 
 What failed or was not checked
 ------------------------------
 
-- No attempt was routed. The routed insertion, skew, hold and setup of cts-04 rest on the
-  next full run.
+- No attempt was routed in detail or extracted. The routed insertion, skew, hold and setup
+  of cts-04 rest on the next full run.
 - Skew rose from 53.8 to 59.8 ps. With the 13 ps that flow-16 gained from this stage to
   the routed database, about 73 ps is to be expected against the limit of 80. The earliest
   registers are in stage_f gate 1, whose own subtree spreads over 53 ps (its 133 flops
   cover 75 x 103 um). More and smaller gates for those lanes would narrow it, which is an
   RTL change and was not tried.
-- Setup of the clk group is 5 ps worse at this stage (-33.0 against -27.9 ps). The worst
-  endpoint is the same in both (stage_f.g_register[0].lane_fields[188], launched from an
-  ungated leaf and captured behind stage_f gate 0), and repair at global route had not
-  run on either.
+- Setup of the clk group is 5 ps worse at this stage (-33.0 against -27.9 ps). Read back
+  from the SPEF, the worst endpoint is the same in both
+  (stage_f.g_register[0].lane_fields[188], launched from an ungated leaf and captured
+  behind stage_f gate 0). Repair at global route cleared it in cts-06, as above.
 - The gate balancing in cts_post.tcl runs on placement parasitics with the clock wire
-  estimated as M5. In cts-03 it read the gates 10 to 57 ps late, and the global-route
-  figures agreed within a few ps, but the two are not the same model.
+  estimated as M5. In cts-03 it read the gates 10 to 57 ps late, where the global-route
+  figures gave 5 to 50 ps, up to 19 ps apart for one gate.
 - Clock-pin slew was read at SS and FF only (71.0 and 55.7 ps for flow-16 and cts-04 alike).
   The sign-off's 60 ps limit is at the typical corner, which the flow does not load.
 - A wider or higher trunk on M5 to M7 was not tried: global-route parasitics take no

@@ -20,4 +20,4 @@ cts-02,2026-12-21,7c44326+,cts,-21.4,,-3.5,,,5483,41522,clock-tree stage; -no_in
 cts-03,2026-12-21,7c44326+,cts,-32.5,,-17.0,,,5483,41506,clock-tree stage; as cts-01 with the fork buffer removed and the feeds on a gate trunk buffer; gates 10 to 57 ps late; SS latest 350.6 mean 288.4 skew 85.2 ps; FF latest 234.2 ps; 3456 hold buffers; dropped
 cts-04,2026-12-21,7c44326+,cts,-33.0,,-1.7,,,5451,41067,clock-tree stage; fork and delay buffers removed and two gate feeds on the trunk net halfway to their gates; SS latest 321.4 mean 290.4 skew 59.8 ps; FF latest 214.5 mean 186.9 skew 52.8 ps; port spread 30.3 ps; 3010 hold buffers; chosen
 cts-05,2026-12-21,7c44326+,cts,-31.7,,-5.6,,,5460,41186,clock-tree stage; cts-04 with every clock gate an SLVT ICGx4; SS latest 325.6 skew 68.3 ps; FF latest 219.0 ps; 3123 hold buffers; dropped
-cts-06,2026-12-21,8f82b98,cts,-33.0,,-1.7,,,5451,41067,make cts hooks of 8f82b98 on flow-16's placement; the same tree and figures as cts-04
+cts-06,2026-12-21,8f82b98,cts,-33.0,,-1.7,,,5451,41067,make cts hooks of 8f82b98 on flow-16's placement; the same tree and figures as cts-04; its global route with repair (not routed further): no overflow; setup +1.1 ps; 248 more hold buffers

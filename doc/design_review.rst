@@ -14,7 +14,7 @@ Covering runs are bench runs of tb/enif_tc_tb.sv (smoke, workload, replay_sets, 
 misses, core_reset, ring_reset, ring, invalidate, mip, random), the Murphi models
 linefill and issue, and the flow checks named in each row.
 
-Rows E1 to E5 are revision B rows. They came from reading the first plan of the ECO
+Rows E1 to E12 are revision B rows. Rows E1 to E5 came from reading the first plan of the ECO
 against revision A's specification and RTL, with cycle figures from a small model of
 stages A, F and T, and each was then worked through the reference model. Their bench
 runs are clamped_hits, clamped_mixed and identical_pairs, whose vectors exist for
@@ -237,8 +237,8 @@ revision A is built were checked against the frozen RTL.
      - medium, function and size
      - The compare takes what the issue uses: trilinear, both lanes valid, one half, and
        equal bank words and texel selects of all four banks at F, without the sideband.
-       Both lanes must also hit in the cycle of the shared issue. It costs about 56
-       cells and one flop, and both cases above share.
+       Both lanes must also hit in the cycle of the shared issue. The flow's synthesis
+       maps it to 27 cells and one flop, and both cases above share.
      - identical_pairs (both cases, cold and warm, warm answers after 7 cycles in
        revision A and 6 in revision B, each lane with its own sideband)
    * - E4
@@ -282,9 +282,9 @@ revision A is built were checked against the frozen RTL.
        reads all four banks of its half at the issuing lane's words. The plan now
        states both. The other uses of t_collide (replay count, fetch order) are
        unchanged.
-     - open: 24 such pairs on levels of 2x1 and 4x1 texels, both lane orders, cold,
-       warm and back to back, pass on revision B's RTL in a separate run, but no
-       committed vector file holds them yet
+     - identical_pairs (36 such pairs on levels of 2x1 and 4x1 texels, at the west
+       and east edges, both lane orders, cold, warm and four back to back, each with
+       a shared issue in the reference model)
    * - E8
      - The compare alone does not make two lanes the same. Lanes of two textures whose
        small levels share a tag entry pass it, yet lane 0 fetches and issues alone and

@@ -935,7 +935,8 @@ written from the specification by an engineer who writes no RTL.
    * - identical_pairs
      - the review cases of revision B: a pair on a level one texel wide with u = 0 and
        u = 5, a pair that differs only in sideband (0x0001, 0x0002), each cold and
-       then warm, 40 warm pairs back to back, a pair offered as soon as req_ready
+       then warm, 40 warm pairs back to back, 36 pairs whose lanes use different
+       banks of one line (clamp to edge on levels of 2x1 and 4x1 texels), a pair offered as soon as req_ready
        rises after a core reset, a pair behind replaying pixels, equal bank words on
        two textures' lines in one tag entry, a bilinear pixel with identical lanes
        (which replays in both revisions), and pairs around an invalidate
@@ -988,10 +989,10 @@ stated waits is covered, not only the bench's responder.
    * - issue
      - two lanes, two halves, two sets, five lines of two beats, stages A to O with
        the skid buffer, replay, miss, fill, invalidate and core reset, and with
-       REVISION_B set, four kinds of identical pair and the shared issue
+       REVISION_B set, four kinds of shared-issue candidate and the shared issue
      - data, response order, hit flags equal to a fresh probe, at most one request
        per lane, counted hits within 8 cycles, progress, and in revision B two lanes
-       of one half issued together only as an identical pair
+       of one half issued together only as a candidate
 
 The runs recorded in model/murphi/README.rst give no error with every cover reached,
 33,272 states for linefill (1 s), 915,056 states for issue (162 s on two threads) and
@@ -999,7 +1000,7 @@ The runs recorded in model/murphi/README.rst give no error with every cover reac
 five-minute limit. Thirteen negative runs each remove one rule and each end in a
 counterexample. The models leave out footprints of more than one line, texel values
 and the crossbar, eight beats in the issue model, port waits longer than stated, the
-ring and its crossings, and five of the nine kinds of identical pair, which mirror the
+ring and its crossings, and five of the nine kinds of candidate, which mirror the
 four that are kept.
 
 Writing the models fixed these rules, which are now part of this specification. The
@@ -1012,10 +1013,10 @@ last two come from revision B's setting.
 - A line shared by both lanes is requested once, and its tag write sets the hit flag
   of both lanes.
 - The L1.5 port is never reset without the core.
-- The fill-slot guard never acts (see Misses and fills).
+- The fill-slot guard never acts (see Misses and fills), in revision B as well.
 - A shared issue needs both lanes ready in that cycle, hits included, because equal
   bank words alone allow two lines of one tag entry.
-- An identical pair keeps the miss order of two lanes in one half, and req_ready still
+- A candidate keeps the miss order of two lanes in one half, and req_ready still
   drops for every other collision pixel.
 
 The linefill model also found a case in the design. A beat of a request taken before

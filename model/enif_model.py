@@ -60,10 +60,10 @@ class Stage:
         self.lanes = lanes
         self.collide = lanes[0] is not None and lanes[1] is not None and lanes[0].half == lanes[1].half
         # Revision B: a trilinear pixel whose lanes give equal bank words and texel selects
-        # at F may issue both lanes in one cycle, so only the other collisions replay.
-        self.identical = (revision == "B" and self.collide and pixel.trilinear
+        # at F is a shared-issue candidate, and only the other collisions replay.
+        self.candidate = (revision == "B" and self.collide and pixel.trilinear
                           and lanes[0].issue_words == lanes[1].issue_words)
-        self.replay = self.collide and not self.identical
+        self.replay = self.collide and not self.candidate
         self.issued = [False, False]
         self.requested = [[False] * 4, [False] * 4]
         self.missed = [False, False]
@@ -409,7 +409,7 @@ class Log:
         self.responses.append(dict(cycle=e, accept=pixel.accept, trilinear=pixel.trilinear,
                                    lane_valid=pixel.lane_valid, texels=list(texels),
                                    sideband=list(sideband), latency_counted=counted,
-                                   peak=pixel.peak, pixel=pixel.index))
+                                   peak=pixel.peak, pixel=pixel.index, shared=pixel.shared))
 
 
 def event_edges(events, extra):

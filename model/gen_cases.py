@@ -94,8 +94,14 @@ def case_records(scenario, result):
     return records
 
 
-def measure_record(measure, spans):
-    fields = measure["pairs"] & 0xFFFFFFFF
+def shared_issues(result, measure):
+    """N of the saving figure: the pixels of the measured stream that take a shared issue."""
+    return sum(1 for response in result["responses"]
+               if measure["first"] <= response["pixel"] <= measure["last"] and response["shared"])
+
+
+def measure_record(measure, result_b, spans):
+    fields = shared_issues(result_b, measure) & 0xFFFFFFFF
     fields |= (measure["first"] & 0xFFFFFFFF) << 32
     fields |= (measure["last"] & 0xFFFFFFFF) << 64
     fields |= (spans["A"] & 0xFFFFFFFF) << 96
@@ -441,8 +447,11 @@ def revision_claims(scenario, results, measure):
         if None in spans.values():
             problems.append(f"measured stream not answered in full ({spans})")
         else:
-            saved = (spans["A"] - spans["B"]) / measure["pairs"]
-            print(f"  measured stream: {measure['pairs']} identical pairs, revision A {spans['A']} cycles, "
+            shared = shared_issues(results["B"], measure)
+            if shared != measure["pairs"]:
+                problems.append(f"{shared} shared issues in the stream, which holds {measure['pairs']} identical pairs")
+            saved = (spans["A"] - spans["B"]) / max(shared, 1)
+            print(f"  measured stream: {shared} shared issues, revision A {spans['A']} cycles, "
                   f"revision B {spans['B']}, cycles_saved_per_identical_pair {saved:g}")
             if saved != 1:
                 problems.append(f"{saved:g} cycles saved per identical pair, not exactly 1")
@@ -454,6 +463,11 @@ def revision_claims(scenario, results, measure):
               f"in revision A, {spans['B']} in revision B")
         if spans != {"A": 85, "B": 45}:
             problems.append(f"40 warm pairs back to back end after {spans}, expected 85 and 45")
+        first, end = scenario["notes_claims"]["different banks"]
+        shared = [r["pixel"] for r in results["B"]["responses"] if first <= r["pixel"] < end and r["shared"]]
+        print(f"  {len(shared)} of {end - first} pairs whose lanes use different banks of one line take a shared issue")
+        if len(shared) != end - first:
+            problems.append("a pair whose lanes use different banks of one line was not shared")
         cold_warm = [0, 1, 2, 3, 4, 5]
         for revision, latency in (("A", 7), ("B", 6)):
             answered = {r["pixel"]: r for r in results[revision]["responses"]}
@@ -540,7 +554,7 @@ def main():
             records = case_records(settled[revision], results[revision])
             if revision == "B" and measure is not None:
                 spans = {name: stream_span(results[name], measure) or 0 for name in REVISIONS}
-                records.insert(-1, measure_record(measure, spans))
+                records.insert(-1, measure_record(measure, results["B"], spans))
             path = folders[revision] / f"{scenario['name']}.hex"
             if arguments.check:
                 if not path.exists() or path.read_text() != case_text(records):

@@ -1079,7 +1079,7 @@ def clamped_mixed():
 
 def identical_pairs():
     builder = Builder("identical_pairs", [(0, 3, 0)])
-    builder.program([ROCK, BRICK, TERRAIN, COLUMN])
+    builder.program([ROCK, BRICK, TERRAIN, COLUMN, BANNER])
 
     def pair(texture, level, u, v, second_u=None, sidebands=None):
         first = builder.lane(texture, level, u, v)
@@ -1107,6 +1107,21 @@ def identical_pairs():
     for k in range(40):
         pair(TERRAIN, 8, k % 9, 3)
     builder.drain()
+
+    # Lanes that use different banks of one line. With clamp to edge on levels of 2x1 and
+    # 4x1 texels, u = -1 (or u = 3 at the east edge of 4x1) names one texel in both
+    # corners, while u = 0 (or 2) names two, and the compare still finds equal words.
+    builder.claims["different banks"] = len(builder.pixels)
+    for level, (near, far) in ((6, (0, -1)), (5, (0, -1)), (5, (2, 3))):
+        for first_u, second_u in ((near, far), (far, near)):
+            for count in (1, 1, 4):
+                for k in range(count):
+                    first = builder.lane(BANNER, level, first_u, 0, CLAMP, CLAMP)
+                    builder.add([first, builder.lane(BANNER, level, second_u, 0, CLAMP, CLAMP)], trilinear=True)
+                builder.drain()
+            builder.invalidate()
+
+    builder.claims["different banks"] = (builder.claims["different banks"], len(builder.pixels))
 
     # Behind three replaying pixels, then a clean hit
     for u in range(0, 16, 4):

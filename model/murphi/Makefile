@@ -78,18 +78,26 @@ $(foreach bug,$(LINEFILL_BUGS),$(eval $(call negative_run,linefill,$(bug),linefi
 $(foreach bug,$(ISSUE_BUGS),$(eval $(call negative_run,issue,$(bug),issue.m)))
 $(foreach bug,$(REVB_BUGS),$(eval $(call negative_run,issue_revb,$(bug),$(BUILD)/issue_revb.m)))
 
-# The fill slot never has to act, so the model must also pass without it.
-fill-slot: issue.m | $(BUILD) tools
-	@sed 's/^  BUG_NO_FILL_SLOT: false;/  BUG_NO_FILL_SLOT: true;/' $< > $(BUILD)/issue_no_fill_slot.m
-	@grep -q '^  BUG_NO_FILL_SLOT: true;' $(BUILD)/issue_no_fill_slot.m || { echo "switch BUG_NO_FILL_SLOT not found in issue.m"; exit 1; }
-	@$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/issue_no_fill_slot.c $(BUILD)/issue_no_fill_slot.m
-	@$(CC) $(CFLAGS) -o $(BUILD)/issue_no_fill_slot.bin $(BUILD)/issue_no_fill_slot.c -lpthread
-	@timeout $(LIMIT_SECONDS) $(BUILD)/issue_no_fill_slot.bin > $(BUILD)/issue_no_fill_slot.log 2>&1; \
-	if grep -q 'No error found' $(BUILD)/issue_no_fill_slot.log; then \
-	  echo "FILL SLOT never needed: $$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' $(BUILD)/issue_no_fill_slot.log) without it"; \
+# The fill slot never has to act, so the model must also pass without it, in both revisions.
+fill-slot: fill-slot-issue fill-slot-issue_revb
+
+define fill_slot_run
+fill-slot-$(1): $(2) | $(BUILD) tools
+	@sed 's/^  BUG_NO_FILL_SLOT: false;/  BUG_NO_FILL_SLOT: true;/' $$< > $(BUILD)/$(1)_no_fill_slot.m
+	@grep -q '^  BUG_NO_FILL_SLOT: true;' $(BUILD)/$(1)_no_fill_slot.m || { echo "switch BUG_NO_FILL_SLOT not found in $$<"; exit 1; }
+	@$(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$(1)_no_fill_slot.c $(BUILD)/$(1)_no_fill_slot.m
+	@$(CC) $(CFLAGS) -o $(BUILD)/$(1)_no_fill_slot.bin $(BUILD)/$(1)_no_fill_slot.c -lpthread
+	@timeout $(LIMIT_SECONDS) $(BUILD)/$(1)_no_fill_slot.bin > $(BUILD)/$(1)_no_fill_slot.log 2>&1; \
+	if grep -q 'No error found' $(BUILD)/$(1)_no_fill_slot.log; then \
+	  echo "FILL SLOT never needed in $(1): $$$$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' $(BUILD)/$(1)_no_fill_slot.log) without it"; \
 	else \
-	  echo "FILL SLOT needed (log $(BUILD)/issue_no_fill_slot.log)"; exit 1; \
+	  echo "FILL SLOT needed in $(1) (log $(BUILD)/$(1)_no_fill_slot.log)"; exit 1; \
 	fi
+.PHONY: fill-slot-$(1)
+endef
+
+$(eval $(call fill_slot_run,issue,issue.m))
+$(eval $(call fill_slot_run,issue_revb,$(BUILD)/issue_revb.m))
 
 clean:
 	rm -rf $(BUILD)

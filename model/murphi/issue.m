@@ -1,8 +1,8 @@
 const
   LINES: 5;                            -- 0 and 1 share half 0 set 0, 2 is half 0 set 1, 3 and 4 share half 1 set 0
-  KINDS: 34;                           -- 1..5 one lane, 6..30 two lanes, 31..34 identical pairs
+  KINDS: 34;                           -- 1..5 one lane, 6..30 two lanes, 31..34 shared-issue candidates
   PLAIN_KINDS: 30;
-  REVISION_B: false;                   -- shared issue of identical pairs
+  REVISION_B: false;                   -- shared issue of candidates whose lanes both hit
   BEATS: 2;
   SEQS: 8;
   LATENCY_LIMIT: 8;
@@ -18,7 +18,7 @@ const
   BUG_NO_SHARED_FILL: false;
   BUG_NO_FILL_SLOT: false;
   BUG_SHARE_WITHOUT_HITS: false;       -- revision B: share when lane 0 alone hits
-  BUG_SHARE_CLEARS_COLLIDE: false;     -- revision B: identical pairs fetch as two halves
+  BUG_SHARE_CLEARS_COLLIDE: false;     -- revision B: candidates fetch as two halves
 
 type
   lane_t: 0..1;
@@ -40,7 +40,7 @@ type
     valid: boolean;
     two: boolean;                      -- lane 1 carries a level-request
     line: array [lane_t] of line_t;
-    same: boolean;                     -- identical pair: equal bank words, so one tag entry
+    same: boolean;                     -- shared-issue candidate: equal bank words, so one tag entry
     seq: seq_t;                        -- place in the response order
     old: boolean;                      -- accepted before the last reset
     counted: boolean;                  -- hit at first probe, not replayed, never behind a miss
@@ -167,7 +167,7 @@ begin
   return pixel.valid & pixel.two & half_of(pixel.line[0]) = half_of(pixel.line[1]);
 end;
 
--- A collision pixel that replays: every one in revision A, all but identical pairs in B.
+-- A collision pixel that replays: every one in revision A, all but candidates in B.
 function replays(pixel: pixel_t): boolean;
 begin
   return collide(pixel) & !pixel.same;
@@ -227,7 +227,7 @@ begin
   return true;
 end;
 
--- Two lanes of one half: lane 0 now, lane 1 replayed, unless they are an identical pair.
+-- Two lanes of one half: lane 0 now, lane 1 replayed, unless they are a candidate.
 function issues(lane: lane_t): boolean;
 begin
   if lane = 1 & replays(stage_t) & lane_ready(0) then
@@ -289,8 +289,8 @@ begin
   stage_x.valid := false;
 end;
 
--- Kinds 31 to 34 are two-lane pixels whose lanes name one tag entry, marked as identical
--- pairs. Equal bank words give one entry, on the same line or on two lines that share
+-- Kinds 31 to 34 are two-lane pixels whose lanes name one tag entry, marked as shared-issue
+-- candidates. Equal bank words give one entry, on the same line or on two lines that share
 -- it. Pairs on lines 1 and 1, 2 and 2, or of half 1 other than 3 and 3 mirror these four.
 procedure decode(kind: kind_t; var pixel: pixel_t);
 begin
@@ -551,7 +551,7 @@ begin
     end;
     stage_i.last := !hold;
     if issue[0] & issue[1] & collide(stage_t) then
-      assert stage_t.same "two lanes of one half issued together without an identical pair";
+      assert stage_t.same "two lanes of one half issued together without a shared-issue candidate";
     end;
     for lane: lane_t do
       stage_i.lanes[lane] := issue[lane];
@@ -851,5 +851,5 @@ cover "update waiting for the pipeline" update_pending & stage_t.valid & flags.m
 cover "identical pair filled once, both lanes about to issue"
   !REVISION_B | (stage_t.valid & stage_t.same & flags.share_line & flags.missed & flags.hit[0] & flags.hit[1]
                  & !flags.issued[0]);
-cover "identical pair on two lines of one entry, lane 0 issued alone"
+cover "candidate on two lines of one entry, lane 0 issued alone"
   !REVISION_B | (stage_t.valid & stage_t.same & !flags.share_line & flags.issued[0] & !flags.issued[1]);

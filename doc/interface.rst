@@ -635,9 +635,10 @@ well. Between pixels req_valid is 0 and the fields are 0.
 Vectors of each revision
 ------------------------
 
-Each bench run reads one vector file, named by the plusarg +test. Revision A's
-files are tests/cases/NAME.hex and revision B's are tests/cases/revb/NAME.hex, so
-revision B runs with +test=revb/NAME. Both are written by model/gen_cases.py from
+A bench run reads the vector files named by the plusarg +test, a comma-separated
+list replayed one after the other, each from stopped clocks and asserted resets.
+Revision A's files are tests/cases/NAME.hex and revision B's are
+tests/cases/revb/NAME.hex, which the bench reads with +revision=B. Both are written by model/gen_cases.py from
 the same scenario, so they carry the same pixels, ring input words, resets and
 responder entries. They differ only in what is expected (responses, line requests,
 ring output words) and in the end cycle.

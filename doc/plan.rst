@@ -870,8 +870,10 @@ written from the specification by an engineer who writes no RTL.
   and coverage checks, and then the flow through placement with the placement
   checks and the early sign-off run on the placed database. ``make signoff``
   builds the block to GDS and runs the full sign-off and our own checks outside
-  CI. Revision B has no build target yet. The reference model, the issue Murphi
-  model and the vectors take both revisions (see Revision B).
+  CI. The reference model, the issue Murphi model and the vectors take both
+  revisions (see Revision B). ``make revb-rtl`` applies eco/enif_tc_revb.patch to a
+  copy of the RTL, and ``make signoff`` builds revision B on revision A's routed
+  database (flow/revb.mk) and signs off both.
 
 .. list-table::
    :header-rows: 1
@@ -945,9 +947,11 @@ Every run has vectors for both revisions (see doc/interface.rst, Vectors of each
 revision). Revision A's bench reads tests/cases/NAME.hex with +test=NAME, for the
 three clamped-level runs as well (+test=clamped_hits, +test=clamped_mixed,
 +test=identical_pairs), so revision A's count for the saving is checked against
-revision A's RTL. Revision B's bench reads tests/cases/revb/NAME.hex with
-+test=revb/NAME for all fourteen runs, and prints cycles_saved_per_identical_pair from
-clamped_hits and clamped_mixed.
+revision A's RTL. Revision A's three clamped-level files share its twelfth run.
+Revision B's bench reads tests/cases/revb/NAME.hex with +test=NAME +revision=B. Its
+fourteen files go into twelve runs (ring_reset with ring, clamped_hits with
+identical_pairs), and it prints cycles_saved_per_identical_pair from clamped_hits
+and clamped_mixed, each measured stream in a run that prints no other saving.
 
 The workload run prints two figures that have goals in the sign-off limits.
 

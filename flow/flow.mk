@@ -27,15 +27,18 @@ FLOORPLAN_INPUTS = flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts
   flow/scripts/blockages.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/supply.tcl
 CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+ECO_INPUTS = $(sort $(wildcard flow/scripts/eco_*.tcl)) constraints/enif_tc_func.sdc constraints/enif_tc_common.sdc
 
 SYNTH_HASH := $(call flow_hash,$(FLOW_VARIANT) $(FLOW_DONT_USE) $(FLOW_RTL),$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(call flow_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
 PLACE_HASH := $(call flow_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 CTS_HASH := $(call flow_hash,$(PLACE_HASH),$(CTS_INPUTS))
-ROUTE_HASH := $(call flow_hash,$(CTS_HASH),flow/scripts/fill_pre.tcl)
-FINAL_HASH := $(call flow_hash,$(ROUTE_HASH) final,)
+ROUTE_HASH := $(call flow_hash,$(CTS_HASH) route,)
+ECO_HASH := $(call flow_hash,$(ROUTE_HASH),$(ECO_INPUTS))
+FILL_HASH := $(call flow_hash,$(ECO_HASH),flow/scripts/fill_pre.tcl)
+FINAL_HASH := $(call flow_hash,$(FILL_HASH) final,)
 
-.PHONY: synth floorplan place cts route final gds image place-check early signoff
+.PHONY: synth floorplan place cts route eco fill final gds image place-check early signoff
 
 synth: $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -50,34 +53,52 @@ $(FLOW_STAMPS)/synth-$(SYNTH_HASH):
 
 $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
 	rm -f $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* \
-	  $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
+	  $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
 	$(ORFS) do-floorplan
 	touch $@
 
 $(FLOW_STAMPS)/place-$(PLACE_HASH): | $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
-	rm -f $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-* \
-	  $(FLOW_STAMPS)/gds-*
+	rm -f $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* \
+	  $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
 	$(ORFS) do-place
 	touch $@
 
 cts: $(FLOW_STAMPS)/cts-$(CTS_HASH)
 route: $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+eco: $(FLOW_STAMPS)/eco-$(ECO_HASH)
+fill: $(FLOW_STAMPS)/fill-$(FILL_HASH)
 final: $(FLOW_STAMPS)/final-$(FINAL_HASH)
 gds: $(FLOW_STAMPS)/gds-$(FINAL_HASH)
 
 $(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/place-$(PLACE_HASH)
-	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
+	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* \
+	  $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
 	$(ORFS) do-cts
 	touch $@
 
-# Global route, detailed route and fill cells. The flow stops when global routing overflows.
+# Global and detailed route. The flow stops when global routing overflows. The routed
+# database is kept as 5_2_pre_eco.odb, which the ECO stage reads every time it runs.
 $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
-	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
-	$(ORFS) do-route
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* \
+	  $(FLOW_STAMPS)/gds-*
+	$(ORFS) do-5_1_grt do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_pre_eco.odb
+	touch $@
+
+# Repair on extracted parasitics and incremental route, from 5_2_pre_eco.odb to 5_2_route.odb.
+$(FLOW_STAMPS)/eco-$(ECO_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
+	touch $@
+
+# Fill cells on the repaired database.
+$(FLOW_STAMPS)/fill-$(FILL_HASH): | $(FLOW_STAMPS)/eco-$(ECO_HASH)
+	rm -f $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # 6_final.odb, its DEF, netlist and SPEF, and the final timing report.
-$(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+$(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/fill-$(FILL_HASH)
 	rm -f $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
 	$(ORFS) do-final
 	touch $@

@@ -78,12 +78,8 @@ foreach inst [$block getInsts] {
 }
 set pins_before [connections $block]
 
-# REPAIR
-# Slew first, then setup, then hold, each kept from eating the margin of the one before.
 set setup_margin 5
 set hold_margin 4
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # SPARE HOLD BUFFERS
 # The hold repair after the clock tree worked on placement estimates with a 10 ps margin,
@@ -175,10 +171,14 @@ dict for {group list} $members {
 }
 utl::info FLW 81 "[llength $spare] of [llength $holds] hold buffers in [dict size $members] groups are spare"
 
-# remove_buffers with an empty list strips every buffer of the block, the clock tree too.
-if {[llength $spare]} {
-  remove_buffers {*}$spare
-}
+# The spare buffers are counted but stay. On the flow-int database remove_buffers crashed
+# in GlobalRouter::removeNet while merging their nets, before and after the incremental
+# global route started, so the count is a figure for the record only.
+
+# REPAIR
+# Slew first, then setup, then hold, each kept from eating the margin of the one before.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose

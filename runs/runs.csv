@@ -21,3 +21,9 @@ cts-03,2026-12-21,7c44326+,cts,-32.5,,-17.0,,,5483,41506,clock-tree stage; as ct
 cts-04,2026-12-21,7c44326+,cts,-33.0,,-1.7,,,5451,41067,clock-tree stage; fork and delay buffers removed and two gate feeds on the trunk net halfway to their gates; SS latest 321.4 mean 290.4 skew 59.8 ps; FF latest 214.5 mean 186.9 skew 52.8 ps; port spread 30.3 ps; 3010 hold buffers; chosen
 cts-05,2026-12-21,7c44326+,cts,-31.7,,-5.6,,,5460,41186,clock-tree stage; cts-04 with every clock gate an SLVT ICGx4; SS latest 325.6 skew 68.3 ps; FF latest 219.0 ps; 3123 hold buffers; dropped
 cts-06,2026-12-21,8f82b98,cts,-33.0,,-1.7,,,5451,41067,make cts hooks of 8f82b98 on flow-16's placement; the same tree and figures as cts-04; its global route with repair (not routed further): no overflow; setup +1.1 ps; 248 more hold buffers
+eco-01,2026-12-21,7c44326+,eco failed,10.4,,4.1,,,,,ECO stage on flow-16's routed database at 6 threads: repair on extracted wires cleared slew (3 buffers) and setup and hold on estimates for the changed nets (19 cells added); detailed route of the changed nets broke 1832 untouched nets and crashed after 25 min
+eco-02,2026-12-21,7c44326+,eco stopped,,,,,,,,every wire removed and all nets routed from their guides; stopped by hand halfway through the first detailed-route iteration to add the spare hold-buffer removal
+eco-03,2026-12-21,7c44326+,eco failed,,,,,,,,610 spare hold buffers removed; detailed route stopped at DRT-0218 on a merged net whose guide the incremental global route had not renewed
+eco-04,2026-12-21,7c44326+,eco failed,,,,,,,,full global route in place of the incremental one; the resizer then estimated a merged net from stale guides (GRT-0267)
+eco-05,2026-12-21,6fd9759,eco,32.4,0.0,0.6,0,0,5607,41340,incremental global route during repair and a full reroute after it; 20 cells added and 610 hold buffers removed; 0 slew pins at both corners; 0 route violations; 63 min at 6 threads; write_db ended with a Tcl error after the database was written
+flow-17,2026-12-21,6b5a206,route stopped,0.5,0.0,10.0,0,,,41470,make route from synthesis at 6 threads with the registered miss-queue head and the old clock tree; after the clock tree setup +4.1 ps and 3282 hold buffers; global route no overflow with setup +0.5 ps (flow mode) and 227 hold buffers; stopped in detailed route to take the new clock tree; its synthesis and placement seed flow-18

@@ -221,8 +221,13 @@ It took 63 minutes at 6 threads (16.7 GB at most), most of them in detailed rout
 write_db printed ``Error: eco_repair.tcl, 283 wrong # args: should be "at_mean_arrival
 clock"`` and the run exited with status 1. The database had been written in full (42,424
 nets, none unrouted), and fill, the final report and GDS ran on it (3 minutes). We have not
-found the cause: neither write_db after the constraints, the repair and the incremental
-global route, nor write_db after a second extraction reproduces it on its own.
+found the cause. In side sessions, write_db ended cleanly after the constraints, the
+repair, legalization and both global routes with detailed route left out, and after a
+second extraction of the routed result. It fails only in the session that ran detailed
+route with the project's SDC sourced, whose sdc.tcl wraps the input-delay commands. The
+flow's own detailed route reads the written 5_1_grt.sdc and ends cleanly, so the next step
+is a route session of its own that reads a written SDC, with the repair and the report in
+sessions beside it.
 
 Sign-off
 --------

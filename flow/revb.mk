@@ -23,7 +23,7 @@ ORFS_REVB = $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)
 # STAGE INPUTS
 REVB_SYNTH_INPUTS = $(wildcard eco/*) $(SYNTH_INPUTS)
 REVB_ECO_INPUTS = flow/scripts/revb_netlist.py flow/scripts/revb_patch.py flow/scripts/revb_netlist.tcl \
-  flow/scripts/revb_eco.tcl
+  flow/scripts/revb_extract.tcl flow/scripts/revb_eco.tcl
 REVB_SYNTH_HASH := $(call flow_hash,$(REVB_VARIANT) $(REVB_RTL) $(FLOW_DONT_USE),$(REVB_SYNTH_INPUTS))
 REVB_ECO_HASH := $(call flow_hash,$(REVB_SYNTH_HASH) $(FINAL_HASH),$(REVB_ECO_INPUTS))
 
@@ -49,14 +49,16 @@ $(REVB_STAMPS)/eco-$(REVB_ECO_HASH): | $(REVB_STAMPS)/synthesis-$(REVB_SYNTH_HAS
 	rm -f $(REVB_STAMPS)/eco-*
 	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/revb_netlist.tcl RUN_LOG_NAME_STEM=revb_netlist \
-	  REVB_START=$(CURDIR)/$(REVB_START) REVB_NETLIST=$(CURDIR)/$(REVB_RESULTS)/revb_start.v
+	  REVB_START=$(CURDIR)/$(REVB_START) REVB_NETLIST=$(CURDIR)/$(REVB_RESULTS)/revb_start.v \
+	  REVB_START_SPEF=$(CURDIR)/$(REVB_RESULTS)/revb_start.spef
 	set -o pipefail; $(PYTHON) flow/scripts/revb_patch.py $(REVB_RESULTS)/revb_start.v $(REVB_RESULTS)/1_2_yosys.v \
 	  --liberty $(ORFS_FLOW)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	  --exclude-port 'scan_out*' --scan-exclude '$(REVB_SCAN_EXCLUDE)' \
 	  --tcl $(REVB_RESULTS)/revb_edits.tcl --report $(REVB_REPORTS)/revb_patch.txt \
 	  --work $(FLOW_WORK)/objects/asap7/enif_tc/$(REVB_VARIANT)/patch | tee $(REVB_LOGS)/revb_patch.log
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/revb_eco.tcl RUN_LOG_NAME_STEM=revb_eco \
-	  REVB_START=$(CURDIR)/$(REVB_START) REVB_EDITS=$(CURDIR)/$(REVB_RESULTS)/revb_edits.tcl \
+	  REVB_START=$(CURDIR)/$(REVB_START) REVB_START_SPEF=$(CURDIR)/$(REVB_RESULTS)/revb_start.spef \
+	  REVB_EDITS=$(CURDIR)/$(REVB_RESULTS)/revb_edits.tcl \
 	  REVB_CHAINS_IN=$(CURDIR)/$(FLOW_RESULTS)/scan_chains.txt REVB_ANCHORS="$(REVB_ANCHORS)"
 	cp $(FLOW_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.sdc

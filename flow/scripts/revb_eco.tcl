@@ -11,15 +11,10 @@ set db [ord::get_db]
 set_thread_count $::env(NUM_CORES)
 
 # PARASITICS
-# The sign-off's cut resistances and extraction rules, read for both corners.
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+# Revision A's extraction comes from the netlist session, and the routed result is extracted
+# once 6_1_fill.odb has been written.
+source $::env(ENIF_SCRIPTS)/revb_extract.tcl
+proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -50,7 +45,7 @@ proc figures {} {
   return $row
 }
 
-extract revb_start
+read_parasitics $::env(REVB_START_SPEF)
 set before [figures]
 
 # STARTING STATE
@@ -392,24 +387,46 @@ proc touched_nets {pins_before cells_before} {
       }
     }
   }
-  return [dict keys $touched]
+  return $touched
 }
 
-proc route {touched report} {
-  foreach name $touched {
+# Revision A's database still holds the guides of every net. detailed_route takes a net
+# with wires as routed and leaves it alone in its first passes, so only the touched nets
+# lose their wires.
+# A pin that the router finds without an access point, on a net that kept its wires
+# (DRT-1231), is met by taking that net's wires away too and routing again.
+proc route {touched_name report} {
+  upvar $touched_name touched
+  dict for {name flag} $touched {
     set net [$::block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$report.rpt
+  file delete -force $::env(REPORTS_DIR)/$report.rpt
   set arguments [list -output_drc $::env(REPORTS_DIR)/$report.rpt -verbose 1]
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  set_thread_count 5
-  detailed_route {*}$arguments
-  set_thread_count $::env(NUM_CORES)
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $output]
+    if {![llength $pins] || $attempt == 4} {
+      utl::error FLW 86 "detailed_route failed on attempt $attempt: $message"
+    }
+    foreach {line inst_name term} $pins {
+      set net [[[$::block findInst $inst_name] findITerm $term] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched [$net getName] 1
+      utl::info FLW 85 "[$net getName] loses its wires for $inst_name/$term"
+    }
+  }
   if {![design_is_routed]} {
     utl::error FLW 98 "Nets left unrouted after $report"
   }
@@ -431,10 +448,10 @@ legalize
 
 # ROUTE
 set touched [touched_nets $pins_start $cells_start]
-utl::info FLW 99 "[llength $::new_cells] patch cells, [llength $touched] nets to route"
-route $touched revb_route
-extract revb_routed
-set after [figures]
+utl::info FLW 99 "[llength $::new_cells] patch cells, [dict size $touched] nets to route"
+route touched revb_route
+check_antennas -report_file $::env(REPORTS_DIR)/revb_antennas.log
+write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # FILL
 # Fillers that no new, moved or resized cell overlaps come back under their own names, so
@@ -443,8 +460,8 @@ set after [figures]
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_start $name] && [dict get $cells_start $name] eq [list [[$inst getMaster] getName]
-      [$inst getLocation] [$inst getOrient]]} {
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_start $name] && [dict get $cells_start $name] eq $state} {
     continue
   }
   set box [$inst getBBox]
@@ -503,6 +520,16 @@ dict for {name state} $cells_start {
   }
 }
 
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+extract $::env(RESULTS_DIR)/revb_routed.spef
+read_parasitics $::env(RESULTS_DIR)/revb_routed.spef
+set after [figures]
+set drc 0
+if {[file exists $::env(REPORTS_DIR)/revb_route.rpt]} {
+  set drc [regexp -all -line {^violation type} [read [open $::env(REPORTS_DIR)/revb_route.rpt]]]
+}
+
 set labels {
   "setup, slow (ps)" "hold, fast (ps)" "hold, slow (ps)" "setup, fast (ps)" "setup TNS, slow (ps)"
   "slew pins, slow" "capacitance pins, slow" "slew pins, fast" "capacitance pins, fast"
@@ -515,6 +542,5 @@ puts [format "%-26s %10s" "cells added" $added]
 puts [format "%-26s %10s" "cells removed" $removed]
 puts [format "%-26s %10s" "cells resized" $resized]
 puts [format "%-26s %10s" "cells moved" $moved]
-puts [format "%-26s %10s" "nets rerouted" [llength $touched]]
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts [format "%-26s %10s" "nets rerouted" [dict size $touched]]
+puts [format "%-26s %10s" "route violations" $drc]

@@ -89,6 +89,7 @@ $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
 $(FLOW_STAMPS)/eco-$(ECO_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	touch $@
 
 # Fill cells on the repaired database.

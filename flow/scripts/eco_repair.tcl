@@ -206,12 +206,14 @@ foreach inst $locked {
 check_placement
 
 # ROUTE
-# The incremental global route only keeps the estimates of changed nets valid during
-# repair. Routing only those nets failed twice on this database. With the old wires kept,
-# detailed_route tracked every net, broke 1,832 untouched ones and crashed (eco-01). After
-# remove_buffers, the incremental route left a merged net with a guide that no longer
-# reached its pins (DRT-0218, eco-03). Every net is therefore routed again: a full global
-# route writes fresh guides, and every wire is removed ahead of detailed route.
+# Every net is routed again, in the flow's own way: a full global route writes fresh
+# guides, every signal wire is removed, and detailed route runs in a session of its own
+# (eco_route.tcl). Two other ways failed on this block. Detailed route in this session,
+# after repair and extraction, left a route that check_drc found dirty (29,417 markers in
+# a 40 x 30 um box of flow-18, against 33 in the flow's own route) while reporting none
+# itself. Keeping the untouched nets' wires and removing only those of the touched nets
+# gave 588,261 violations in the first pass of detailed route (flow-19, stopped), as it
+# had on flow-16 (eco-01).
 set touched {}
 dict for {name pins} [connections $block] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -234,19 +236,9 @@ foreach net [$block getNets] {
   }
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 80 "Nets left unrouted after the ECO route"
-}
-
 # RESULT
-extract 5_2_route
+# After repair, on the extraction for unchanged nets and global-route estimates for the
+# touched ones. The sign-off gives the figures of the routed result.
 set after [figures]
 set added 0
 foreach inst $changed {
@@ -254,16 +246,12 @@ foreach inst $changed {
     incr added
   }
 }
-set drc 0
-if {[file exists $::env(REPORTS_DIR)/5_2_eco_drc.rpt]} {
-  set drc [regexp -all -line {^violation type} [read [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]]]
-}
 
 set labels {
   "setup, slow (ps)" "hold, fast (ps)" "hold, slow (ps)" "setup, fast (ps)" "setup TNS, slow (ps)"
   "slew pins, slow" "capacitance pins, slow" "slew pins, fast" "capacitance pins, fast"
 }
-puts [format "%-26s %10s %10s" figure before after]
+puts [format "%-26s %10s %10s" figure before "after repair"]
 foreach label $labels old $before new $after {
   puts [format "%-26s %10s %10s" $label $old $new]
 }
@@ -277,6 +265,5 @@ puts [format "%-26s %10s %10s" "cells added" "" $added]
 puts [format "%-26s %10s %10s" "cells removed" "" $removed]
 puts [format "%-26s %10s %10s" "cells resized" "" [expr {[llength $changed] - $added}]]
 puts [format "%-26s %10s %10s" "nets changed" "" [dict size $touched]]
-puts [format "%-26s %10s %10s" "route violations" "" $drc]
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb

@@ -21,10 +21,14 @@ ring_clk      200 MHz     asynchronous to clk, enters on the north edge
 ============  ==========  ==================================================
 
 The block has no divided or generated clocks. The clk tree inside the block is built
-to 350 ps insertion delay and 80 ps skew, to match the address unit and the filter,
-which clock their side of the request and texel ports at the same delay. The top
-level must deliver clk to the pin with its own skew to those neighbours counted in
-the 470 ps port budgets below. In shift mode both clocks run at 100 MHz.
+to at most 350 ps insertion delay and 80 ps skew, to match the address unit and the
+filter, which clock their side of the request and texel ports at the same delay. In
+flow-20 the latest clk register is at 290.5 ps at SS, the earliest at 234.4 ps and the
+mean 255.5 ps (scripts/measure.py), and the sign-off's skew is 53.7 ps. The top level
+balances its neighbours to the mean arrival at the block's port registers, which the
+hand-off SDC gives per corner (238.9 ps at SS, 183.0 ps at TT, 153.4 ps at FF for clk),
+and counts its own skew to those neighbours inside the port budgets below. In shift
+mode both clocks run at 100 MHz.
 
 
 Resets
@@ -70,6 +74,21 @@ the neighbours should know.
   same cycle, so the L1.5 port may drive it from logic, within its 590 ps.
 - req_ready, tex_valid, mem_req_valid and ring_out_valid pass one AND gate with the
   synchronized reset after their flop.
+
+The slack left inside the block on each interface in flow-20, with the project's
+constraints on the routed netlist and its SPEF (run handoff-a), is as follows. The worst
+is mem_req_ready into the advance logic.
+
+===========================  ===============  ===============
+interface                    setup at SS      hold at FF
+===========================  ===============  ===============
+request inputs               +484.7 ps        +8.6 ps
+texel outputs                +298.3 ps        +39.8 ps
+line request and fill in     +6.6 ps          +6.9 ps
+line request out             +203.4 ps        +74.6 ps
+ring inputs                  +2829.4 ps       +14.0 ps
+ring outputs                 +2744.6 ps       +43.1 ps
+===========================  ===============  ===============
 
 
 L1.5 port
@@ -163,8 +182,28 @@ the block is held to 2% of the supply on each rail, measured from those M7 pins,
 4 mW taken for each of the eight SRAMs. The drop of the GPU grid down to the pins
 adds to this figure, so the top-level team must hold its own share such that the sum
 stays within the chip's limit. We report the measured block figure with each
-hand-off for that purpose. The first routed block drops 0.57% at 63.3 mW, an
-estimate that rests on the 4 mW taken for each bank.
+hand-off for that purpose. flow-20 drops 0.50% (3.5 mV) at 63.3 mW on the workload run,
+an estimate that rests on the 4 mW taken for each bank. Of a 2% budget per rail for the
+chip, the top level may therefore take up to 1.5% down to the block's M7 pins.
+
+
+Revisions
+=========
+
+Both revisions ship, and they differ in one rule. In revision B a trilinear pixel whose
+two level-requests read the same texels (the level clamped at the coarsest mip) takes
+one bank read for both lanes instead of a replay, so req_ready no longer drops for it,
+its response comes 1 to 3 cycles earlier, and a saturated stream of N such pixels ends
+N cycles sooner. REPLAY_COUNT does not count such a pixel, and HIT_COUNT counts both of
+its lanes. Every other cycle rule is revision A's, and doc/interface.rst marks each
+difference by revision. The address unit needs no change for either revision.
+
+Revision B is an ECO on revision A's routed database (flow/revb.mk): it adds one flop,
+stage_t.t_replay, on the clock leaf and scan chain of stage_t.t_collide, and a compare of
+the F registers' bank words and texel selects. The pins, LEF, macros, power grid and
+clock tree are revision A's, so revision B drops into the same place. Its timing views are
+written from its own database and differ from revision A's by a few picoseconds on the
+ports. The size, timing and frozen figures of revision B are in runs/revb-eco.rst.
 
 
 Hand-off
@@ -221,14 +260,14 @@ both SDCs take the func figures.
 ======  ==============  ===================
 corner  clk mean (ps)   ring_clk mean (ps)
 ======  ==============  ===================
-SS      317.1           104.8
-TT      246.0           79.4
-FF      207.7           66.1
+SS      238.9           103.8
+TT      183.0           78.7
+FF      153.4           65.5
 ======  ==============  ===================
 
-These figures are from run handoff-a on the flow-16 database. The project's own
+These figures are from run handoff-a on the flow-20 database. The project's own
 constraints name a reference register instead, whose late arrival the timer uses, so the
-block's sign-off slacks on the ports are 20.3 ps (SS) and 13.1 ps (FF) tighter on inputs
+block's sign-off slacks on the ports are 17.5 ps (SS) and 10.0 ps (FF) tighter on inputs
 and looser on outputs than the hand-off SDC gives. ``make handoff`` reads each SDC in a
 fresh session on the netlist with SPEF, and fails on any warning while reading, on any
 unconstrained endpoint in func mode, and on a port slack more than 25 ps off the project's
@@ -237,8 +276,7 @@ constraints.
 Status
 ------
 
-Revision A's views were built from the flow-16 database, which is not signed off (setup
--12.9 ps and hold -2.0 ps, see runs/flow-16.rst), in run handoff-a. They will be written
-again from the release database. Revision B has no database yet. The Liberty models and all
-timing figures rest on the typical-only SRAM model and are estimates until that model is
-replaced.
+Revision A's views were built from the flow-20 database in run handoff-a. That database is
+not signed off only because one clock pin exceeds the 60 ps slew limit at TT (see
+runs/flow-18.rst). The Liberty models and all timing figures rest on the typical-only SRAM
+model and are estimates until that model is replaced.

@@ -348,6 +348,33 @@ advance logic. On the first routed block the sign-off finds +9.6 ps of setup sla
 at the slow corner and +0.6 ps of hold slack at the fast one (runs/flow-12). Any
 path through a bank rests on the typical-only SRAM model, so these are estimates.
 
+Worst paths of the routed block
+-------------------------------
+
+``make worst-paths`` reports the worst path of each budgeted group at SS on the final
+database with its extracted parasitics. The figures below are from flow-20, the routed
+block of this revision A, whose sign-off gives +4.6 ps of setup slack over all paths.
+
+=====================================  =========  ==========================================
+group                                  slack      budget it is held to
+=====================================  =========  ==========================================
+issue loop to bank enables and words   +224.3 ps  830 ps of logic and wire (issue loop)
+issue loop to crossbar selects         +474.7 ps  830 ps of logic and wire (issue loop)
+issue loop to clock-gate enables       +14.2 ps   830 ps, less the gated subtree's delay
+bank read path                         +633.8 ps  734 ps after clock-to-data (estimate)
+mem_req_ready into the advance logic   +8.0 ps    556 ps inside the block
+ring_clk to clk crossing               +302.8 ps  1176 ps bound (set_max_delay)
+clk to ring_clk crossing               +961.3 ps  1176 ps bound (set_max_delay)
+=====================================  =========  ==========================================
+
+Every issue-loop path starts at the same T lane field, which selects the half of lane 1.
+The clock-gate enables keep the least issue-loop margin, because each gate takes its
+clock ahead of its registers by the delay of its gated subtree, and since flow-18 the
+gates are fed from the trunk to shorten the insertion delay (runs/cts-insertion.rst).
+In flow-16 this group had +233.9 ps. mem_req_ready is the
+block's worst endpoint, as it was in the first placement. The paths through a bank rest
+on the typical-only SRAM model and are estimates.
+
 Read path
 ---------
 

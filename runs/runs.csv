@@ -27,3 +27,12 @@ eco-03,2026-12-21,7c44326+,eco failed,,,,,,,,610 spare hold buffers removed; det
 eco-04,2026-12-21,7c44326+,eco failed,,,,,,,,full global route in place of the incremental one; the resizer then estimated a merged net from stale guides (GRT-0267)
 eco-05,2026-12-21,6fd9759,eco,32.4,0.0,0.6,0,0,5607,41340,incremental global route during repair and a full reroute after it; 20 cells added and 610 hold buffers removed; 0 slew pins at both corners; 0 route violations; 63 min at 6 threads; write_db ended with a Tcl error after the database was written
 flow-17,2026-12-21,6b5a206,route stopped,0.5,0.0,10.0,0,,,41470,make route from synthesis at 6 threads with the registered miss-queue head and the old clock tree; after the clock tree setup +4.1 ps and 3282 hold buffers; global route no overflow with setup +0.5 ps (flow mode) and 227 hold buffers; stopped in detailed route to take the new clock tree; its synthesis and placement seed flow-18
+flow-18,2026-12-21,140d197+,signoff,4.6,0.0,4.5,0,4516,5462,41118,flow-17's placement with the trunk-fed clock gates and the ECO stage rerouting every net in its own session; insertion 290.5 ps and skew 56.1 ps; sign-off meets setup hold and slew but fails routing drc and lvs (corner spacing; the ECO session's route is dirty) and TT clock-pin slew on one pin
+flow-19,2026-12-21,140d197+,eco stopped,,,,,,,,ECO stage keeping untouched wires and routing the 20 touched nets in a session of its own; detailed route's first pass at 588261 violations at 50% (16.9 GB); stopped
+revb-01,2026-12-21,0f2339f,eco failed,,,,,,,,revision B patch on flow-16 (114 cells) with revision A extracted in the ECO session; detailed route read the re-encoded wires of every net as broken (1526583 violations after the first iteration; 14.6 min; 17.5 GB) and crashed at checkConnectivity
+revb-02,2026-12-21,0f2339f+,eco failed,,,,,,,,as revb-01 with the guides of the untouched nets removed; the same 1526948 violations and crash (20 min; 16.8 GB); check_drc shows the count comes from the extraction in the session (25 markers in a 20 um box before it and 38181 after)
+revb-03,2026-12-21,0f2339f+,eco failed,,,,,,,,extraction moved to the netlist session and guides of untouched nets removed; 0 violations at 20% of the first iteration; then DRT-1231 on tags.entry_key[2097]/SE (net9106 untouched)
+revb-04,2026-12-21,0f2339f+,eco failed,,,,,,,,as revb-03 with every guide kept; the same DRT-1231 on the same pin
+revb-05,2026-12-21,0f2339f+,eco failed,,,,,0,,,DRT-1231 caught and net9106 rerouted with the 308 touched nets; only those nets lost wires; iterations 2266 354 269 0 violations; 0 antenna violations; 42 min; 17.0 GB; fill stopped on a Tcl error of ours (fixed) so no database
+revb-06,2026-12-21,b401d59+,eco stopped,,,,,,,,make revb-eco on flow-18 (32 patch cells; 91 nets); flow-18 was written after an extraction so its wires read as broken (584828 violations at 30% of the first iteration; 17.3 GB); stopped
+flow-20,2026-12-21,903e2bf,signoff,4.6,0.0,4.5,0,0,5462,41118,flow-18's route and ECO repair with a full global route and detailed route in a session of its own; routing drc and lvs pass; setup +4.6 ps hold +4.5 ps no slew miss; insertion 290.5 ps skew 56.1 ps (measure) 53.7 ps (sign-off); one clock pin at 85.9 ps at TT (limit 60) is the only miss

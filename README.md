@@ -13,71 +13,83 @@ rules are in doc/interface.rst.
 
 ## Status
 
-Revision A is not signed off. The latest full run, flow-16 (`make signoff` at commit 7c44326, frozen RTL bda9bf4,
-sign-off command 1.6d), gave SIGNOFF FAIL on two checks, and SIGNOFF OPEN once they were listed (sign-off run again on the same database with `--record`). Slack misses by -12.9 ps setup on 15 endpoints and -2.0 ps
-hold on 2. Electrical has 24 pins over the 320 ps slew limit at SS. One own check, the clock insertion delay, is
-also missed. All four stand in signoff/pending. The earlier run flow-12 (same RTL, flow files of f4d9847) met setup
-and hold and failed electrical alone. The fix for the last misses is a scripted ECO stage on the routed database,
-which is not written yet. Revision B (the ECO) is not built yet.
+The figures below are from the runs of this commit's flow: flow-20 for revision A (RTL of 6b5a206, flow of
+903e2bf) and revb-b1 for revision B (eco/enif_tc_revb.patch on flow-20's database), with sign-off command 1.6d.
+Both were built stage by stage in one build folder. The single `make signoff` from a clean checkout that the
+release needs has not been run, so there is no release and no v1.0 tag.
+
+Revision A is not signed off. Its sign-off gives SIGNOFF OPEN: every check passes except one clock pin, whose slew
+at the typical corner is 85.9 ps against 60 ps, and that row stands in signoff/pending with its cause. Setup
+(+4.6 ps), hold (+4.5 ps), slew, routing, DRC, LVS, IR drop and the port budgets are met, and every own check
+passes, the clock insertion delay (290.5 ps against 350 ps) among them.
+
+@REVB_STATUS@
 
 | item | state |
 |---|---|
-| RTL, bench, reference model, Murphi models | closed: eleven bench runs pass against the cycle-exact model; coverage and mutants pass |
-| Constraints by mode, flow to placement, CI | closed: `.ci/run` passes from a clean checkout of 7c44326 |
-| Scan, clock tree, routing, GDS | built in flow-12 and flow-16; 16 chains shift in simulation |
-| `signoff run` | flow-16: 28 checks pass, slack and electrical fail; flow-12: 28 pass, electrical fails |
-| Own checks | scan shift, reset four-state, utilization, SLVT, skew and floorplan pass; insertion delay misses |
-| RTL freeze | declared at bda9bf4 (doc/plan.rst) |
-| Revision B, hand-off views | open: not built; `make handoff` is written but has not been run |
+| RTL, bench, reference model, Murphi models | closed for both revisions: 12 bench runs each against the cycle-exact model; coverage 100% of lines and branches; mutants pass with one survivor argued unreachable (runs/revb-function.rst) |
+| Constraints by mode, flow to placement, CI | closed: `.ci/run` passes from a clean checkout (see the closing commit) |
+| Clock tree | closed: gates fed from the trunk, latest clk register 290.5 ps, skew 56.1 ps (runs/cts-insertion.rst, flow-20) |
+| ECO repair stage on the routed database | closed: `make eco` repairs slew, setup and hold on the extraction and routes the block again (runs/eco-stage.rst, runs/flow-18.rst) |
+| `signoff run`, revision A | flow-20: SIGNOFF OPEN, 27 checks pass; clocks fails on one TT clock-pin slew (pending) |
+| Own checks, revision A | pass: scan shift on 16 chains, four-state reset, utilization, SLVT share, skew, insertion delay, floorplan check |
+| Revision B | @REVB_ROW@ |
+| Hand-off views | revision A built from flow-20 (`make handoff-a`, runs/handoff-a.rst); @HANDOFF_B@ |
+| Release 1.0 | open: the clean `make signoff` of both revisions has not been run |
 
 ## Targets and results
 
-| target | specification | flow-16 (HEAD) | flow-12 |
+| target | specification | revision A, flow-20 | revision B, revb-b1 |
 |---|---|---|---|
-| core clock, setup | 1176 ps at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | -12.9 ps, 15 endpoints (miss) | +9.6 ps |
-| core clock, hold | 8 ps uncertainty, FF | -2.0 ps, 2 endpoints (miss) | +0.6 ps |
-| ring clock | 5 ns, asynchronous; crossings bounded at 1.176 ns | crossings pass | crossings pass |
-| shift mode | 100 MHz, 16 chains (15 clk, 1 ring_clk) within 10% | 368 to 369 and 364 flops, 1.4% apart, shift passes | same |
-| port budgets | 470 ps request and texel, 590 ps memory, 2.0 ns ring | met, port skew 30.5 ps | met, port skew 24 ps |
-| clock skew | 80 ps | 63.7 ps (sign-off), 66.9 ps (measure.py) | 53.7 ps, 56.0 ps |
-| insertion delay | 350 ps | 370.1 ps latest, 338.1 ps mean (miss) | 369.2 ps, 340.9 ps (miss) |
-| SLVT share | at most 35% of cells | 6.8% | 6.7% |
-| utilization | 52% (cells over core less banks) | 52.1% | 52.1% |
-| static IR drop | 2% per rail at 4 mW per SRAM | 0.66% | 0.57% |
-| electrical | Liberty slew and capacitance, port buffers | 24 pins over 320 ps at SS, 27 at FF (miss) | 20 and 55 pins, 2 unbuffered scan ports (miss) |
-| DRC, LVS, routing | no marker beyond a stock block's | pass | pass |
-| peak throughput | 8 texels per cycle (goal at least 7.95) | 8.0 (bench run workload) | |
-| hit latency | at most 8 cycles | 8 (bench run workload) | |
-| size | about 48,000 cells planned, TAG_SETS 8 to 16 | 37,612 at synthesis with 16 sets, 41,930 placed; planned size corrected | 42,010 placed |
-| outline | 1.6:1, long side east-west | core 187.92 x 117.45 um, die 192.24 x 121.77 um (23,409 um2) | same |
-| power | not a target | 63.4 mW on the workload run | 63.3 mW |
-| revision B | one cycle saved per identical pair; at most 300 cells added, 1,500 moved | not built | |
+| core clock, setup | 1176 ps at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +4.6 ps (mem_req_ready path) | @B_SETUP@ |
+| core clock, hold | 8 ps uncertainty, FF | +4.5 ps | @B_HOLD@ |
+| ring clock | 5 ns, asynchronous; crossings bounded at 1.176 ns | crossings pass, worst +302.8 ps | @B_RING@ |
+| shift mode | 100 MHz, 16 chains (15 clk, 1 ring_clk) within 10% | 369 to 370 and 364 flops, 1.6% apart; shift passes | @B_SCAN@ |
+| port budgets | 470 ps request and texel, 590 ps memory, 2.0 ns ring | met, port skew 28.8 ps | @B_PORT@ |
+| clock skew | 80 ps | 53.7 ps (sign-off), 56.1 ps (measure.py) | @B_SKEW@ |
+| insertion delay | 350 ps | 290.5 ps latest, 255.5 ps mean | @B_INS@ |
+| clock-pin slew | 60 ps at TT (sign-off) | 85.9 ps on one pin (miss, pending) | @B_CLKSLEW@ |
+| SLVT share | at most 35% of cells | 7.4% | @B_SLVT@ |
+| utilization | 52% (cells over core less banks) | 51.6% | @B_UTIL@ |
+| static IR drop | 2% per rail at 4 mW per SRAM | 0.50% (estimate) | @B_IR@ |
+| electrical | Liberty slew and capacitance, port buffers | pass | @B_ELEC@ |
+| DRC, LVS, routing | no marker beyond a stock block's | pass | @B_DRC@ |
+| peak throughput | 8 texels per cycle (goal at least 7.95) | 8.0 (bench run workload) | 8.0 |
+| hit latency | at most 8 cycles | 8 | 8 |
+| one cycle saved per identical pair | exactly 1 on a clamped-level workload | (revision A's count, checked on its RTL) | 1 on both measured streams |
+| ECO size | at most 300 cells added, 1,500 moved | | @B_CELLS@ |
+| size | about 48,000 cells planned, corrected to 37,600 at synthesis | 37,695 at synthesis, 41,118 placed | @B_SIZE@ |
+| outline | 1.6:1, die at most 23,410 um2 | core 187.92 x 117.45 um, die 192.24 x 121.77 um (23,409 um2) | same |
+| power | not a target | 63.3 mW on the workload run (estimate) | @B_POWER@ |
 
-Timing through the banks rests on their typical-only Liberty (derated by 10%), so those slacks are estimates. Run
-records are in runs/ (runs.csv, flow-12.rst, flow-16.rst, synth-sizing.rst). The limits give
-`cells = 75200`, twice the corrected planned size of 37,600 cells, and a die area of at most 23,410 um2.
+Timing through the banks rests on their typical-only Liberty (derated by 10%), so those slacks, power and IR drop
+are estimates. Run records are in runs/ (runs.csv, flow-12.rst, flow-16.rst, flow-18.rst, cts-insertion.rst,
+eco-stage.rst, revb-eco.rst, revb-function.rst, handoff-a.rst, synth-sizing.rst). The limits give `cells = 75200`,
+twice the corrected planned size of 37,600 cells, and a die area of at most 23,410 um2.
 
 ## Building
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `/opt/orfs/flow` with
-OpenROAD, Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout and Python 3; rumur (Debian package) for
+OpenROAD, Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout, Python 3 and patch; rumur (Debian package) for
 `make model`.
 
 | command | what it does |
 |---|---|
-| `make cases` | regenerates `tests/cases/*.hex` from `model/scenarios.py` through the reference model |
-| `make bench` | `signoff run --only lock,design,bench` |
-| `make ci-function` | lock, design, bench, coverage and mutants |
-| `make model` | the two Murphi models, about three minutes |
-| `make synth floorplan place cts route final gds` | the flow stage by stage, each redone when the content of its inputs changes |
+| `make cases` | regenerates `tests/cases/*.hex` and `tests/cases/revb/*.hex` through the reference model |
+| `make bench`, `make revb-bench` | `signoff run --only lock,design,bench` for revision A or B |
+| `make ci-function`, `make revb-ci-function` | lock, design, bench and mutants (and coverage for revision A) |
+| `make model` | the Murphi models of both revisions, about eight minutes |
+| `make synth floorplan place cts route eco fill final gds` | revision A stage by stage, each redone when the content of its inputs changes |
+| `make revb-rtl revb-synth revb-eco` | revision B: the patched RTL copy, its synthesis and the ECO on revision A's routed database |
 | `make place-check early` | the placed-database checks and `signoff run --early` |
-| `make own-checks` | scan shift, four-state reset check, utilization, SLVT share, skew and insertion delay |
-| `make signoff` | the whole flow to GDS, the full `signoff run` and the own checks |
-| `make handoff` | LEF, one Liberty view per corner, GDS, netlist, SPEF and SDC in `build/handoff` |
+| `make own-checks`, `make own-checks-revb` | scan shift, four-state reset check, utilization, SLVT share, skew and insertion delay (and the macro and grid comparison for revision B) |
+| `make worst-paths` | the worst path of each budgeted group at SS |
+| `make signoff` | both revisions to GDS, the full `signoff run` of each and the own checks |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty per corner, and SDC per mode and corner, in `build/handoff/a` and `b` |
 
-CI (`.ci/run`) compares the committed vectors with a fresh run of the model, runs lock, design, bench, coverage and
-mutants, runs the flow through placement with its database checks, and runs `signoff run --early` on the placed
-database.
+CI (`.ci/run`) compares the committed vectors of both revisions with a fresh run of the model, runs lock, design,
+bench, coverage and mutants for revision A and lock, design, bench and mutants for revision B, runs the flow through
+placement with its database checks, and runs `signoff run --early` on the placed database.
 
 ## Repository
 
@@ -86,7 +98,8 @@ database.
 | `rtl/` | SystemVerilog, one module per file; top `enif_tc` |
 | `tb/` | the self-checking testbench and the SRAM's behavioural model |
 | `model/` | the cycle-exact Python model, the bench scenarios and vector generator, the Murphi models |
-| `tests/cases/` | generated vectors; `tests/faults/` holds deliberate faults that show the own checks failing |
+| `tests/cases/` | generated vectors (revision B's in `tests/cases/revb/`); `tests/faults/` holds deliberate faults that show the own checks failing |
+| `eco/` | revision B's RTL change as a patch on the frozen RTL |
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | ORFS configuration, hook scripts and make targets |
 | `scripts/` | the project's own checks |

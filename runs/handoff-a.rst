@@ -1,28 +1,29 @@
-handoff-a: hand-off views of revision A from the flow-16 database
-===================================================================
+handoff-a: hand-off views of revision A
+=======================================
 
-We ran ``make handoff`` on the flow-16 database (build/flow/results/asap7/enif_tc/base,
-routed from commit 7c44326). Revision A took 8 minutes 37 seconds on two threads: three
-extraction sessions, three model sessions and nine check sessions. Revision B then stopped
-as intended, because its database does not exist yet::
+The views were first built on the flow-16 database (build/flow/results/asap7/enif_tc/base,
+routed from commit 7c44326), and built again with ``make handoff-a`` on the flow-20
+database, in 12 minutes on two threads (three extraction sessions, three model sessions and
+nine check sessions). Revision B's target stops with a plain message while its database
+does not exist::
 
   handoff: revision b has no routed database ('build/flow/results/asap7/enif_tc/revb' lacks 6_final.odb or 6_final.gds)
 
-Views
------
+Views of flow-20
+----------------
 
 =========================  ==========  =====================================================
 file                       bytes       made by
 =========================  ==========  =====================================================
-enif_tc.gds                60,422,674  copy of 6_final.gds
+enif_tc.gds                59,509,188  copy of 6_final.gds
 enif_tc.lef                146,495     write_abstract_lef -bloat_occupied_layers
-enif_tc.v                  6,844,060   write_verilog without the physical-only cells
-enif_tc_SS.spef            74,730,750  extract_parasitics, SS session
-enif_tc_FF.spef            74,730,750  extract_parasitics, FF session
-enif_tc_TT.spef            74,730,750  extract_parasitics, TT session
-enif_tc_SS.lib             721,675     write_timing_model, SS session
-enif_tc_FF.lib             720,318     write_timing_model, FF session
-enif_tc_TT.lib             720,679     write_timing_model, TT session
+enif_tc.v                  6,790,843   write_verilog without the physical-only cells
+enif_tc_SS.spef            73,172,512  extract_parasitics, SS session
+enif_tc_FF.spef            73,172,512  extract_parasitics, FF session
+enif_tc_TT.spef            73,172,512  extract_parasitics, TT session
+enif_tc_SS.lib             720,991     write_timing_model, SS session
+enif_tc_FF.lib             718,769     write_timing_model, FF session
+enif_tc_TT.lib             719,535     write_timing_model, TT session
 enif_tc_func_SS.sdc        5,518       scripts/handoff_sdc.tcl
 enif_tc_func_FF.sdc        5,505       scripts/handoff_sdc.tcl
 enif_tc_func_TT.sdc        5,505       scripts/handoff_sdc.tcl
@@ -31,21 +32,33 @@ enif_tc_shift_FF.sdc       5,509       scripts/handoff_sdc.tcl
 enif_tc_shift_TT.sdc       5,509       scripts/handoff_sdc.tcl
 =========================  ==========  =====================================================
 
-The three SPEF files hold the same parasitics, since ASAP7 has one set of extraction rules,
-and they equal the flow's own 6_final.spef and the sign-off's extraction line for line apart
-from the date. The mean clock arrivals measured in the extraction sessions equal those of
-the flow-16 sign-off run to within a thousandth of a picosecond.
+The mean clock arrivals measured in the extraction sessions of flow-20 follow the new
+clock tree.
 
 ======  ==============  ===================
 corner  clk mean (ps)   ring_clk mean (ps)
 ======  ==============  ===================
-SS      317.1           104.8
-TT      246.0           79.4
-FF      207.7           66.1
+SS      238.9           103.8
+TT      183.0           78.7
+FF      153.4           65.5
 ======  ==============  ===================
 
-Liberty against the routed paths
---------------------------------
+The model check of flow-20 passed at every corner. Its worst slacks per interface at SS
+(model, routed netlist, difference)::
+
+  memory_out   min      157.3     123.8    33.5
+  ring_out     max     2758.6    2770.2   -11.6
+  tex_valid    max      321.4     331.6   -10.2
+  tex_valid    min      332.0     204.3   127.7
+  req_valid    max      548.5     548.5     0.0
+  mem_fill_data max      373.3     373.3     0.0
+
+Inputs match exactly, clock-to-output is 10 to 12 ps pessimistic, and hold at the outputs
+is optimistic in the model, as on flow-16. The sections below keep the flow-16 run's
+arc table and its failing-input check.
+
+Liberty against the routed paths (flow-16)
+------------------------------------------
 
 The routed figures come from report_checks on 6_final.odb with its SPEF and the func
 hand-off constraints, without driving cells and at nominal delay, because

@@ -15,6 +15,11 @@ REVB_START_STAMP ?= $(FLOW_STAMPS)/gds-$(FINAL_HASH)
 # The new T flag shares the clock leaf and the chain of t_collide (doc/plan.rst, Revision B).
 REVB_ANCHORS ?= stage_t.t_replay=stage_t.t_collide
 REVB_SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
+# incremental routes the touched nets only, full routes every signal net again. incremental
+# needs a revision A database that no extraction rewrote before it was written (revb-05 on
+# flow-16). The revision B run of record (revb-b1, on flow-20) routed in full, so full is the
+# default until incremental has run on flow-20.
+REVB_ROUTE ?= full
 
 ORFS_REVB = $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(REVB_VARIANT) NUM_CORES=$(FLOW_CORES) \
@@ -25,7 +30,7 @@ REVB_SYNTH_INPUTS = $(wildcard eco/*) $(SYNTH_INPUTS)
 REVB_ECO_INPUTS = flow/scripts/revb_netlist.py flow/scripts/revb_patch.py flow/scripts/revb_netlist.tcl \
   flow/scripts/revb_extract.tcl flow/scripts/revb_eco.tcl
 REVB_SYNTH_HASH := $(call flow_hash,$(REVB_VARIANT) $(REVB_RTL) $(FLOW_DONT_USE),$(REVB_SYNTH_INPUTS))
-REVB_ECO_HASH := $(call flow_hash,$(REVB_SYNTH_HASH) $(FINAL_HASH),$(REVB_ECO_INPUTS))
+REVB_ECO_HASH := $(call flow_hash,$(REVB_SYNTH_HASH) $(FINAL_HASH) $(REVB_ROUTE),$(REVB_ECO_INPUTS))
 
 .PHONY: revb-synth revb-eco revb-gds signoff-revb own-checks-revb
 
@@ -59,7 +64,8 @@ $(REVB_STAMPS)/eco-$(REVB_ECO_HASH): | $(REVB_STAMPS)/synthesis-$(REVB_SYNTH_HAS
 	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/scripts/revb_eco.tcl RUN_LOG_NAME_STEM=revb_eco \
 	  REVB_START=$(CURDIR)/$(REVB_START) REVB_START_SPEF=$(CURDIR)/$(REVB_RESULTS)/revb_start.spef \
 	  REVB_EDITS=$(CURDIR)/$(REVB_RESULTS)/revb_edits.tcl \
-	  REVB_CHAINS_IN=$(CURDIR)/$(FLOW_RESULTS)/scan_chains.txt REVB_ANCHORS="$(REVB_ANCHORS)"
+	  REVB_CHAINS_IN=$(CURDIR)/$(FLOW_RESULTS)/scan_chains.txt REVB_ANCHORS="$(REVB_ANCHORS)" \
+	  REVB_ROUTE=$(REVB_ROUTE)
 	cp $(FLOW_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
 	$(ORFS_REVB) do-6_report

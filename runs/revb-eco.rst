@@ -1,13 +1,14 @@
-revb-eco: revision B patched into flow-16's routed database
-============================================================
+revb-eco: revision B patched into revision A's routed database
+===============================================================
 
 Revision B is built by ``make revb-eco`` (flow/revb.mk) from revision A's
 6_final.odb. The stage runs in four steps.
 
 - ``revb-synth`` synthesizes the patched RTL copy with revision A's settings in the
   flow variant revb, so its 1_2_yosys.v is files.synth of enif_tc_revb.
-- flow/scripts/revb_netlist.tcl writes revision A's routed netlist, and
-  flow/scripts/revb_patch.py computes the patch. It puts the routed netlist, the new
+- flow/scripts/revb_netlist.tcl writes revision A's routed netlist and extracts its
+  parasitics with the sign-off's rules, and flow/scripts/revb_patch.py computes the
+  patch. It puts the routed netlist, the new
   synthesis and a cofactor of the synthesis into one network and lets ABC merge every
   pair of nets it proves equal (strash, fraig). The cofactor holds each new register at
   the value that switches the change off, a constant or an existing register. A net of
@@ -17,30 +18,33 @@ Revision B is built by ``make revb-eco`` (flow/revb.mk) from revision A's
 - flow/scripts/revb_eco.tcl applies the patch, places each new cell at the centre of
   its neighbours, puts the new flop on its anchor's clock leaf and right after it in
   its scan chain, legalizes with every unchanged cell locked, repairs slew, setup and
-  hold with revision A's extracted parasitics on all untouched nets, routes the
-  touched nets, extracts again, restores the fillers that no changed cell overlaps and
-  fills the gaps.
+  hold with revision A's extracted parasitics on all untouched nets, routes, restores
+  the fillers that no changed cell overlaps, fills the gaps, writes 6_1_fill.odb and
+  only then extracts the result for its before-and-after table.
 - The flow's own final and GDS steps then run in the revb variant.
 
-The runs below were made on flow-16's database (the RTL of commit 7c44326) with
+revb-01 to revb-05 were made on flow-16's database (the RTL of commit 7c44326) with
 eco/enif_tc_revb.patch applied to that same RTL, so that the patch holds revision B's
-change alone. HEAD's RTL also registers the miss queue head, which flow-16 lacks.
+change alone. From revb-06 on, ``make revb-eco`` runs on flow-18, whose RTL registers
+the miss queue head.
 
 Patch
 -----
 
-======================================  ===================  ===================
-figure                                  first try            eco/enif_tc_revb.patch
-======================================  ===================  ===================
-new registers                           2                    1 (stage_t.t_replay)
-change switched off by                  both flops at 0      t_replay = t_collide
-endpoints that differ before the patch  121                  120
-nets driven anew                        6                    1
-endpoints given their own copy          0                    3
-cells added by the patch                41                   114
-cells removed by the sweep              7                    1
-rounds to a full proof                  2                    4
-======================================  ===================  ===================
+======================================  ===============  ===============  ===============
+figure                                  first try        patch, flow-16   patch, flow-18
+======================================  ===============  ===============  ===============
+new registers                           2                1 (t_replay)     1 (t_replay)
+change switched off by                  both flops at 0  t_replay =       t_replay =
+                                                         t_collide        t_collide
+compared endpoints                      7,424            7,424            7,428
+endpoints that differ before the patch  121              120              120
+nets driven anew                        6                1                1
+endpoints given their own copy          0                3                1
+cells added by the patch                41               114              32
+cells removed by the sweep              7                1                1
+rounds to a full proof                  2                4                3
+======================================  ===============  ===============  ===============
 
 The first try was a throwaway change of our own (a compare flop at T and a flag at I),
 used to build the stage before the patch existed. It was never committed.
@@ -52,7 +56,8 @@ new one's on 256 random patterns, and t_replay = t_collide leaves 2 endpoints. T
 (``request_input.ready``, where f_replay replaces f_collide in the req_ready drop, and
 ``sched.issued[1]``) and then ``tags.hit[6]`` get their own copy of the new cone. Those
 copies make most of the 114 cells, against 28 cells and the flop in the synthesis of
-the change itself.
+the change itself. On flow-18 only ``request_input.ready`` needs its own copy, and the
+patch adds 32 cells.
 
 Placement and repair
 --------------------
@@ -75,30 +80,88 @@ t_replay into the SI of the next flop of chain 5. Setup went from -12.9 ps (flow
 own miss) to +10.4 ps, but the patched nets had no wires then, so that figure rests on
 wire-load estimates for them.
 
-What failed
------------
 
-Detailed route did not finish. Its first iteration routed every net again, not only
-the 308 touched ones, and ended with 1,526,583 violations after 14.6 minutes at about
-17.5 GB. The tool then printed 131 ``Error2: bp.y() >= ep.y()`` lines and
-``checkConnectivity break, net scan_out3_buffer_net`` and crashed (segmentation fault,
-make error 139). The throwaway patch's first attempt showed the same full reroute
-(598,437 violations at 50% of the first iteration) and was stopped.
+On flow-18 (revb-06) the same steps gave::
 
-So no revision B database exists yet, and these were not run: the final and GDS steps,
-``signoff run signoff/enif_tc_revb.toml``, the frozen check's cells_added and
-cells_moved, timing after routing, and ``make own-checks-revb``. The new frozen-check
-was run on its own. It passes on revision A's database against itself (8 macros,
-43,957 supply shapes) and fails on a copy with one bank moved 0.54 um
-(tests/faults/revb_macro_moved.tcl) and on one with one VDD shape removed.
+  [INFO FLW-0093] stage_t.t_replay$_DFF_P_ on leaf clknet_4_14__leaf_stage_t.g_gate\[0\].lane_gate.gated_clk
+  [INFO FLW-0096] stage_t.t_replay$_DFF_P_ joins chain 6 after stage_t.t_collide$_DFF_P_
+  [INFO FLW-0097] Scan chain 6: 370 flops
+  [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0032] Inserted 1 hold buffers.
+  [INFO FLW-0099] 32 patch cells, 91 nets to route
 
-Next, in this order:
+The 32 cells legalized with a largest move of 12.3 um, and 35 cells with the repair
+buffers with 21.1 um. The clk chains hold 369 or 370 flops and the ring_clk chain 364
+(1.6% apart).
 
-- Start from the routed 5_route.odb rather than 6_final.odb (final_report removes
-  routing obstructions and connects supplies again), and compare the guides that
-  ``global_route -end_incremental`` hands to detailed route with the touched list.
-- Destroy every signal wire and route again from the guides, which the tool notes
-  report at about 20 minutes on a block of this size, at the cost of rerouting every
-  net.
-- Route the touched nets in a scratch session from the DEF, with the other nets made
-  special, and splice their wiring back, as the tool notes describe.
+Route
+-----
+
+In revb-01 detailed_route found 1.5 million violations in its first iteration and then
+crashed::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 30% with 596183 violations.
+      Completing 100% with 1526583 violations.
+  Error2: bp.y() >= ep.y()( 62361 15003 ) ( 62361 15003 )
+  Error: checkConnectivity break, net scan_out3_buffer_net
+
+revb-02 took the guides away from every untouched net and got the same count, so the
+router was not routing those nets again. It was reading their wires as broken. We ran
+``drt::check_drc`` over one 20 x 20 um box (40 to 60 um by 10 to 30 um, far from the
+patch) on several databases:
+
+==============================================  ==================================
+database                                        markers in the box
+==============================================  ==================================
+flow-16 5_2_route.odb                           25 (spacing and end of line)
+flow-16 6_final.odb                             25
+flow-16 6_final.odb after extract_parasitics    38,181
+revision B placed, before route (revb-02)       37,881
+flow-18 6_final.odb                             38,787
+==============================================  ==================================
+
+The three large counts are mostly Short and Rect Only (10,000 each, where the report
+stops counting) and Min Area (8,778 to 8,935).
+
+extract_parasitics rewrites the encoding of every wire of the database it runs on, and
+detailed_route then reads that wiring with shorts and area errors everywhere. The stage
+extracted revision A in its own session before the patch, so every untouched net looked
+broken to the router. The extraction now runs in the netlist session, which writes no
+database, and the routed result is extracted only after 6_1_fill.odb is written
+(flow/scripts/revb_extract.tcl). The flow's final report writes 6_final.odb before it
+extracts, so flow-16's database was clean. flow-18's is not, because its ECO stage
+extracts its routed result before it writes 5_2_route.odb.
+
+revb-03 and revb-04, with the extraction moved out of the session, stopped 20% into the
+first iteration on one untouched net (net9106, 25 pins, the scan enable of a group of
+tag flops), once with the guides of the untouched nets taken away and once with every
+guide kept::
+
+  [ERROR DRT-1231] Pin tags.entry_key\[2097\]$_DFFE_PP_/SE does not have access point
+
+No changed cell lies within 5 um of that flop. The route now catches DRT-1231, takes the
+wires of the named pin's net away too and runs detailed_route again (at most four
+times). revb-05 did so once and then routed the 308 touched nets and net9106 with only
+those nets losing their wires. Its iterations ended with 2,266, 354, 269 and 0
+violations, and check_antennas found none. The first and second iterations still visit
+the whole die (11.5 minutes each at 6 threads), so the session took 42 minutes at
+17.0 GB. Its fill step then stopped on a Tcl error of ours (a line break inside a
+bracketed list), so revb-05 left no database. That error is fixed.
+
+revb-06 ran ``make revb-eco`` on flow-18 and met that database's broken wires, as
+revb-01 had met the ones it made itself (584,828 violations at 30% of the first
+iteration, 17.3 GB). We stopped it. Revision B's route on flow-18 is therefore a full
+reroute of the signal nets (``make revb-eco REVB_ROUTE=full``, revb-07): every signal
+net loses its wires, a full global route gives new guides, and detailed_route routes
+them all. Macros, pins, the outline, the power grid and every clock-tree cell stay where
+they are.
+
+flow-20, whose ECO stage no longer writes a database after extracting it, became revision
+A's database before the incremental route could be tried on it. The revision B run of
+record, revb-b1, is ``make revb-gds REVB_ROUTE=full`` on flow-20, and full is now the
+default of flow/revb.mk. The requirement that only the touched nets be routed is therefore
+not met by that run. The incremental route (revb-05 on flow-16) took 42 minutes at 6
+threads against about 50 for the full one, because its first iterations still visit the
+whole die.

@@ -2,6 +2,11 @@ include = "signoff/enif_tc_revb.limits.toml"
 design = "design_revb.json"
 patience = 3.0
 
+# The frozen check compares with revision A's final database, or with a kept copy of the one
+# that revision B was built from (-D reva=PATH) once revision A has moved on.
+[vars]
+reva = "build/flow/results/asap7/enif_tc/base/6_final.odb"
+
 # Revision B's flow variant holds the synthesized patched RTL and the database that the ECO
 # makes from revision A's routed one.
 [files]
@@ -81,7 +86,7 @@ reason = "the counter snapshot loads only while the snapshot acknowledge is low 
 # t_replay is the one flop that the shared issue adds. It joins the leaf of stage T's lane 0
 # clock gate beside t_collide, so that leaf gains a sink and nothing else on the tree may change.
 [frozen]
-start = "build/flow/results/asap7/enif_tc/base/6_final.odb"
+start = "$reva"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["stage_t.t_replay*"]
 reason = "revision B adds the flop t_replay as one more sink on the existing leaf that clocks t_collide, with no clock cell added or moved"

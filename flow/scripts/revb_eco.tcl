@@ -392,11 +392,21 @@ proc touched_nets {pins_before cells_before} {
 
 # Revision A's database still holds the guides of every net. detailed_route takes a net
 # with wires as routed and leaves it alone in its first passes, so only the touched nets
-# lose their wires.
-# A pin that the router finds without an access point, on a net that kept its wires
-# (DRT-1231), is met by taking that net's wires away too and routing again.
+# lose their wires. A pin that the router finds without an access point, on a net that
+# kept its wires (DRT-1231), is met by taking that net's wires away too and routing again.
+# With REVB_ROUTE set to full, every signal net loses its wires and gets guides from a full
+# global route. That is needed when the router reads the kept wires as broken, as it does
+# on a database that was written after an extraction in the same session.
 proc route {touched_name report} {
   upvar $touched_name touched
+  set full [expr {$::env(REVB_ROUTE) eq "full"}]
+  if {$full} {
+    foreach net [$::block getNets] {
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
   dict for {name flag} $touched {
     set net [$::block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -404,6 +414,9 @@ proc route {touched_name report} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$report.rpt
+  if {$full} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$report.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
   file delete -force $::env(REPORTS_DIR)/$report.rpt
   set arguments [list -output_drc $::env(REPORTS_DIR)/$report.rpt -verbose 1]
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -446,51 +459,49 @@ repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repa
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 legalize
 
+# After detailed_route in a session with the constraints sourced, write_db has ended with an
+# error from the port-delay helper once the file was complete (the ECO stage of revision A
+# met it). The error is reported and the run goes on, since the final report and the
+# sign-off read the file again.
+proc save {name} {
+  set file $::env(RESULTS_DIR)/$name
+  if {[catch {write_db $file} message]} {
+    if {![file exists $file] || [file size $file] == 0} {
+      utl::error FLW 84 "write_db $name: $message"
+    }
+    utl::warn FLW 83 "write_db $name ended with: $message"
+  }
+}
+
 # ROUTE
 set touched [touched_nets $pins_start $cells_start]
 utl::info FLW 99 "[llength $::new_cells] patch cells, [dict size $touched] nets to route"
 route touched revb_route
 check_antennas -report_file $::env(REPORTS_DIR)/revb_antennas.log
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+save 5_2_route.odb
 
 # FILL
-# Fillers that no new, moved or resized cell overlaps come back under their own names, so
-# that only the fill around changed cells counts as removed and added. The gaps left
-# beside the changed cells get new fillers.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_start $name] && [dict get $cells_start $name] eq $state} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend changed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
+# The placer fills every gap again, and each filler that matches one of revision A's in
+# master, place and orientation takes back that filler's name, so that only the fill
+# around changed cells counts as removed and added. Fillers made again by hand before
+# filler_placement were overlapped by it, because the placer does not see instances that
+# were created after it built its grid.
+filler_placement -prefix REVB_FILL_ $::env(FILL_CELLS)
+set original {}
 foreach filler $fillers {
   lassign $filler name master_name location orient
-  lassign $location x y
-  set master [$db findMaster $master_name]
-  set right [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $changed_boxes $y]} {
-    foreach span [dict get $changed_boxes $y] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {!$free} continue
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
+  dict set original [list $master_name $location $orient] $name
 }
-utl::info FLW 87 "Restored $restored of [llength $fillers] fillers"
-filler_placement -prefix REVB_FILL_ $::env(FILL_CELLS)
+set restored 0
+foreach inst [$block getInsts] {
+  if {![string match REVB_FILL_* [$inst getName]]} continue
+  set key [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $original $key]} {
+    $inst rename [dict get $original $key]
+    incr restored
+  }
+}
+utl::info FLW 87 "$restored of [llength $fillers] fillers back in place"
 global_connect
 check_placement
 
@@ -520,7 +531,7 @@ dict for {name state} $cells_start {
   }
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+save 6_1_fill.odb
 
 extract $::env(RESULTS_DIR)/revb_routed.spef
 read_parasitics $::env(RESULTS_DIR)/revb_routed.spef

@@ -156,3 +156,13 @@ What failed or was not checked
 - The clk-group setup slack from the global-route session is 20 ps worse than the same
   path read back from the written SPEF (-33.0 against -13.2 ps for cts-04). Clock arrivals
   agree within 1 ps between the two.
+
+Routed result
+-------------
+
+flow-20 carries cts-04's tree (commit 8f82b98) through route, the ECO stage and the
+sign-off. measure.py on its SPEF gives the latest clk register at 290.5 ps at SS (mean
+255.5 ps, earliest 234.4 ps) and 56.1 ps of skew, and the sign-off reads 53.7 ps of skew
+and 28.8 ps of port skew. The estimate above was about 288 ps. The sign-off also finds one
+clock pin over its 60 ps limit at TT, 85.9 ps at stage_output.tex_trilinear, below the
+output stage's clock gate (runs/flow-18.rst), which the clock-tree stage did not read.

@@ -16,6 +16,17 @@ hold buffers at global route              276           182
 setup after global-route repair           +0.1 ps       +5.6 ps
 ========================================  ============  ============
 
+Global route (5_1_grt.log) ended with no overflow::
+
+  Layer   Resource   Demand   Usage (%)
+  M2        311513   139167     44.67%
+  M3        417444   170877     40.93%
+  M4        322725   101844     31.56%
+  M5        420226    54153     12.89%
+  M6        382562   137248     35.88%
+  M7        382738     4859      1.27%
+  Total    2237208   608148     27.18%   0 / 0 / 0 overflow
+
 The ECO stage crashed twice in ``remove_buffers`` before it ran through::
 
   [INFO FLW-0081] 422 of 3136 hold buffers in 1792 groups are spare

@@ -117,3 +117,13 @@ max = 1
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 8
+
+# OWN CHECK SEEN TO FAIL
+# The frozen table has no item for macros or the power grid alone, so scripts/check_frozen.py
+# compares them with revision A's database.
+[[fault]]
+name = "macro_moved"
+build = "openroad -no_splash -exit tests/faults/revb_macro_moved.tcl"
+command = "make frozen-check"
+says = "frozen macros and grid FAIL"
+needs = ["build/flow/results/asap7/enif_tc/base/6_final.odb", "build/flow/results/asap7/enif_tc/revb/6_final.odb"]

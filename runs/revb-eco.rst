@@ -165,3 +165,48 @@ default of flow/revb.mk. The requirement that only the touched nets be routed is
 not met by that run. The incremental route (revb-05 on flow-16) took 42 minutes at 6
 threads against about 50 for the full one, because its first iterations still visit the
 whole die.
+
+revb-07 on flow-18
+------------------
+
+revb-07 routed every signal net of a kept copy of flow-18 with revision B's patch. The
+global route had no overflow, and detailed_route ended after eight iterations (15,603,
+2,028, 1,784, 59, 3, 2, 2 and 0 violations) with no antenna violation. The session then
+stopped in fill::
+
+  [INFO FLW-0087] Restored 41945 of 42001 fillers
+  [INFO DPL-0001] Placed 42002 filler instances.
+  [WARNING DPL-0005] Overlap check failed (41950).
+
+filler_placement does not see instances made after the placer built its grid, so it
+filled over the fillers put back by hand. The fill step now lets filler_placement fill
+every gap and gives each filler that matches one of revision A's in master, place and
+orientation its old name back. We ran that step, the final report and GDS by hand on
+revb-07's 5_2_route.odb (41,879 of 42,001 fillers back in place), then
+``signoff run signoff/enif_tc_revb.toml -D reva=<the kept copy>`` (14 minutes at 6
+threads) and ``make own-checks-revb`` with the same start.
+
+==========================================  ============  ==================
+figure                                      flow-18       revb-07
+==========================================  ============  ==================
+setup slack, func, SS                       +4.6 ps       +7.6 ps
+hold slack, FF                              +4.5 ps       -2.0 ps
+cells added, removed, moved (frozen check)                35, 1, 0
+nets rerouted (frozen check)                              33,450
+check_drc markers in the 20 um box          38,787        8
+==========================================  ============  ==================
+
+Sign-off gave SIGNOFF FAIL with 27 checks passed, among them frozen, equiv, routing, drc,
+lvs, goals, bench, coverage and mutants. The own checks passed (scan shift through all 16
+chains of 364 to 370 flops, four-state reset, utilization 51.7%, skew 53.7 ps, insertion
+290.3 ps, SLVT 7.4%, floorplan, macros and supply shapes against the start). It failed::
+
+  fail hold/func/FF: -0.002019 ns (at least 0), scan_in[8] to stage_output.r_sideband[31]$_DFF_P_/SI
+  fail slew/func/TT: 83.169 ps (at most 60), stage_output.tex_trilinear$_SDFF_PN0_/CLK
+  error run: runs/signoff.csv has no row for enif_tc_revb
+
+The clock-pin slew is revision A's own miss on the same pin. The hold miss is new, and
+comes from the full reroute: hold was repaired before the route on revision A's wires,
+and the rerouted port wire of scan_in[8] no longer leaves the margin. The frozen check
+counts no fill, so the 122 fillers replaced around the new cells are not in cells_added.
+No run was recorded with --record.

@@ -210,3 +210,29 @@ comes from the full reroute: hold was repaired before the route on revision A's 
 and the rerouted port wire of scan_in[8] no longer leaves the margin. The frozen check
 counts no fill, so the 122 fillers replaced around the new cells are not in cells_added.
 No run was recorded with --record.
+
+revb-b1: revision B on flow-20
+------------------------------
+
+``make revb-gds FLOW_WORK=build/flow_b REVB_ROUTE=full`` ran on a copy of flow-20's
+results. It read flow/scripts/revb_eco.tcl before the fill fix of b401d59, so the
+session routed cleanly (0 violations after 8 iterations, 51 minutes at 6 threads, peak
+16.3 GB) and then stopped in fill on the old Tcl error. We finished it from its
+5_2_route.odb with the fixed fill in a session of its own, then the flow's final report and
+GDS (build/revb_route/recover_b1.sh, not committed). The database was copied to
+build/flow/results/asap7/enif_tc/revb for the sign-off. Its own table (flow extraction)::
+
+  figure                         rev. A     routed
+  setup, slow (ps)                  4.6       12.1
+  hold, fast (ps)                   3.3       -4.3
+  hold, slow (ps)                   9.0        6.0
+  slew pins, slow                     0          0
+
+The sign-off (``signoff run signoff/enif_tc_revb.toml -j 10 --record``, 9 minutes) gives
+SIGNOFF OPEN: 28 checks pass, frozen among them (35 cells added, 1 removed, none moved,
+24,377 nets rerouted), and the goals hold the saving at exactly 1. Two listed misses stay:
+hold at FF by -2.0 ps on scan_in[8] to stage_output.r_sideband[31] SI, as in revb-07, and
+the TT clock-pin slew of revision A (83.2 ps). The own checks for revision B pass (scan
+shift through the 16 chains of 364 to 370 flops, four-state reset on the netlist,
+utilization 51.7%, SLVT 7.4%, skew 53.7 ps, latest clk register 290.3 ps, floorplan check,
+macros and supply shapes unchanged).

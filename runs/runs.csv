@@ -37,3 +37,4 @@ revb-05,2026-12-21,0f2339f+,eco failed,,,,,0,,,DRT-1231 caught and net9106 rerou
 revb-06,2026-12-21,b401d59+,eco stopped,,,,,,,,make revb-eco on flow-18 (32 patch cells; 91 nets); flow-18 was written after an extraction so its wires read as broken (584828 violations at 30% of the first iteration; 17.3 GB); stopped
 flow-20,2026-12-21,903e2bf,signoff,4.6,0.0,4.5,0,0,5462,41118,flow-18's route and ECO repair with a full global route and detailed route in a session of its own; routing drc and lvs pass; setup +4.6 ps hold +4.5 ps no slew miss; insertion 290.5 ps skew 56.1 ps (measure) 53.7 ps (sign-off); one clock pin at 85.9 ps at TT (limit 60) is the only miss
 revb-07,2026-12-21,b401d59+,signoff,7.6,0.0,-2.0,0,0,5466,41152,make revb-eco REVB_ROUTE=full on a copy of flow-18 (32 patch cells and 3 repair buffers; every signal net rerouted); route 0 violations and 0 antenna violations after 8 iterations; the old fill overlapped its own restored fillers (DPL-0033) and was redone from its 5_2_route.odb with the fixed fill (41879 of 42001 fillers back); 62 min at 6 threads 16.7 GB; sign-off FAIL on hold -2.0 ps at FF (scan_in[8] to stage_output.r_sideband[31] SI; new) and TT clock-pin slew 83.2 ps on tex_trilinear CLK (as revision A) and the missing record row; cells added 35 removed 1 moved 0; frozen equiv routing drc lvs pass
+revb-b1,2026-12-21,10a9fb5,signoff,7.6,0.0,-2.0,0,0,5466,41152,revision B on flow-20 with REVB_ROUTE=full (script of 18:52; fill finished from its 5_2_route.odb with the fill of b401d59); 35 cells added 0 moved 24377 nets rerouted; SIGNOFF OPEN with hold -2.0 ps on scan_in[8] and the TT clock-pin slew; saving exactly 1; own checks pass

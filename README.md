@@ -14,7 +14,7 @@ rules are in doc/interface.rst.
 ## Status
 
 The figures below are from the runs of this commit's flow: flow-20 for revision A (RTL of 6b5a206, flow of
-903e2bf) and revb-b1 for revision B (eco/enif_tc_revb.patch on flow-20's database), with sign-off command 1.6d.
+903e2bf) and revb-b1 for revision B (eco/enif_tc_revb.patch on flow-20's database, routed by the revision B script as it stood before commit b401d59's fill fix and finished from its routed database by the fixed fill), with sign-off command 1.6d.
 Both were built stage by stage in one build folder. The single `make signoff` from a clean checkout that the
 release needs has not been run, so there is no release and no v1.0 tag.
 
@@ -23,7 +23,7 @@ at the typical corner is 85.9 ps against 60 ps, and that row stands in signoff/p
 (+4.6 ps), hold (+4.5 ps), slew, routing, DRC, LVS, IR drop and the port budgets are met, and every own check
 passes, the clock insertion delay (290.5 ps against 350 ps) among them.
 
-@REVB_STATUS@
+Revision B is built by its ECO on flow-20's database (run revb-b1) and is not signed off either. Its sign-off gives SIGNOFF OPEN with two listed misses: the same TT clock pin as revision A (83.2 ps), and hold at FF by -2.0 ps on one scan input (scan_in[8]), whose port wire changed in the full reroute after hold repair. The ECO adds 35 cells and moves none (frozen check), saves exactly one cycle per identical pair on both measured streams, and passes every own check. Its route is a full reroute of the signal nets, not the incremental route of the touched nets alone that the ECO plan asks for (runs/revb-eco.rst).
 
 | item | state |
 |---|---|
@@ -33,34 +33,34 @@ passes, the clock insertion delay (290.5 ps against 350 ps) among them.
 | ECO repair stage on the routed database | closed: `make eco` repairs slew, setup and hold on the extraction and routes the block again (runs/eco-stage.rst, runs/flow-18.rst) |
 | `signoff run`, revision A | flow-20: SIGNOFF OPEN, 27 checks pass; clocks fails on one TT clock-pin slew (pending) |
 | Own checks, revision A | pass: scan shift on 16 chains, four-state reset, utilization, SLVT share, skew, insertion delay, floorplan check |
-| Revision B | @REVB_ROW@ |
-| Hand-off views | revision A built from flow-20 (`make handoff-a`, runs/handoff-a.rst); @HANDOFF_B@ |
+| Revision B | revb-b1 on flow-20: SIGNOFF OPEN, 28 checks pass; slack (hold -2.0 ps, one endpoint) and clocks (TT clock-pin slew) pending; own checks pass |
+| Hand-off views | revision A built from flow-20 (`make handoff-a`, runs/handoff-a.rst); revision B built from revb-b1 (`make handoff-b`, runs/handoff-b.rst) |
 | Release 1.0 | open: the clean `make signoff` of both revisions has not been run |
 
 ## Targets and results
 
 | target | specification | revision A, flow-20 | revision B, revb-b1 |
 |---|---|---|---|
-| core clock, setup | 1176 ps at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +4.6 ps (mem_req_ready path) | @B_SETUP@ |
-| core clock, hold | 8 ps uncertainty, FF | +4.5 ps | @B_HOLD@ |
-| ring clock | 5 ns, asynchronous; crossings bounded at 1.176 ns | crossings pass, worst +302.8 ps | @B_RING@ |
-| shift mode | 100 MHz, 16 chains (15 clk, 1 ring_clk) within 10% | 369 to 370 and 364 flops, 1.6% apart; shift passes | @B_SCAN@ |
-| port budgets | 470 ps request and texel, 590 ps memory, 2.0 ns ring | met, port skew 28.8 ps | @B_PORT@ |
-| clock skew | 80 ps | 53.7 ps (sign-off), 56.1 ps (measure.py) | @B_SKEW@ |
-| insertion delay | 350 ps | 290.5 ps latest, 255.5 ps mean | @B_INS@ |
-| clock-pin slew | 60 ps at TT (sign-off) | 85.9 ps on one pin (miss, pending) | @B_CLKSLEW@ |
-| SLVT share | at most 35% of cells | 7.4% | @B_SLVT@ |
-| utilization | 52% (cells over core less banks) | 51.6% | @B_UTIL@ |
-| static IR drop | 2% per rail at 4 mW per SRAM | 0.50% (estimate) | @B_IR@ |
-| electrical | Liberty slew and capacitance, port buffers | pass | @B_ELEC@ |
-| DRC, LVS, routing | no marker beyond a stock block's | pass | @B_DRC@ |
+| core clock, setup | 1176 ps at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +4.6 ps (mem_req_ready path) | +7.6 ps |
+| core clock, hold | 8 ps uncertainty, FF | +4.5 ps | -2.0 ps on scan_in[8] (miss, pending) |
+| ring clock | 5 ns, asynchronous; crossings bounded at 1.176 ns | crossings pass, worst +302.8 ps | crossings pass |
+| shift mode | 100 MHz, 16 chains (15 clk, 1 ring_clk) within 10% | 369 to 370 and 364 flops, 1.6% apart; shift passes | 369 to 370 and 364 flops, 1.6% apart; shift passes |
+| port budgets | 470 ps request and texel, 590 ps memory, 2.0 ns ring | met, port skew 28.8 ps | met, port skew 29.5 ps |
+| clock skew | 80 ps | 53.7 ps (sign-off), 56.1 ps (measure.py) | 54.0 ps (sign-off), 53.7 ps (measure.py) |
+| insertion delay | 350 ps | 290.5 ps latest, 255.5 ps mean | 290.3 ps latest, 256.5 ps mean |
+| clock-pin slew | 60 ps at TT (sign-off) | 85.9 ps on one pin (miss, pending) | 83.2 ps on the same pin (miss, pending) |
+| SLVT share | at most 35% of cells | 7.4% | 7.4% |
+| utilization | 52% (cells over core less banks) | 51.6% | 51.7% |
+| static IR drop | 2% per rail at 4 mW per SRAM | 0.50% (estimate) | 0.50% (estimate) |
+| electrical | Liberty slew and capacitance, port buffers | pass | pass |
+| DRC, LVS, routing | no marker beyond a stock block's | pass | pass; macros and grid unchanged (own check) |
 | peak throughput | 8 texels per cycle (goal at least 7.95) | 8.0 (bench run workload) | 8.0 |
 | hit latency | at most 8 cycles | 8 | 8 |
 | one cycle saved per identical pair | exactly 1 on a clamped-level workload | (revision A's count, checked on its RTL) | 1 on both measured streams |
-| ECO size | at most 300 cells added, 1,500 moved | | @B_CELLS@ |
-| size | about 48,000 cells planned, corrected to 37,600 at synthesis | 37,695 at synthesis, 41,118 placed | @B_SIZE@ |
+| ECO size | at most 300 cells added, 1,500 moved | | 35 added, 1 removed, 0 moved; 24,377 nets rerouted |
+| size | about 48,000 cells planned, corrected to 37,600 at synthesis | 37,695 at synthesis, 41,118 placed | 37,804 at synthesis, 41,152 placed |
 | outline | 1.6:1, die at most 23,410 um2 | core 187.92 x 117.45 um, die 192.24 x 121.77 um (23,409 um2) | same |
-| power | not a target | 63.3 mW on the workload run (estimate) | @B_POWER@ |
+| power | not a target | 63.3 mW on the workload run (estimate) | 63.3 mW (estimate) |
 
 Timing through the banks rests on their typical-only Liberty (derated by 10%), so those slacks, power and IR drop
 are estimates. Run records are in runs/ (runs.csv, flow-12.rst, flow-16.rst, flow-18.rst, cts-insertion.rst,

@@ -28,10 +28,10 @@ Revision B is built by its ECO on flow-20's database (run revb-b1) and is not si
 | item | state |
 |---|---|
 | RTL, bench, reference model, Murphi models | closed for both revisions: 12 bench runs each against the cycle-exact model; coverage 100% of lines and branches; mutants pass with one survivor argued unreachable (runs/revb-function.rst) |
-| Constraints by mode, flow to placement, CI | closed: `.ci/run` passes from a clean checkout (see the closing commit) |
+| Constraints by mode, flow to placement, CI | closed: `.ci/run` passed from a clean checkout of 9c35948 in 21 minutes (6 passed, 0 failed); later commits change records, documents and revision B's sign-off configuration |
 | Clock tree | closed: gates fed from the trunk, latest clk register 290.5 ps, skew 56.1 ps (runs/cts-insertion.rst, flow-20) |
 | ECO repair stage on the routed database | closed: `make eco` repairs slew, setup and hold on the extraction and routes the block again (runs/eco-stage.rst, runs/flow-18.rst) |
-| `signoff run`, revision A | flow-20: SIGNOFF OPEN, 27 checks pass; clocks fails on one TT clock-pin slew (pending) |
+| `signoff run`, revision A | flow-20: SIGNOFF OPEN, 28 checks pass; clocks open on one TT clock-pin slew (pending) |
 | Own checks, revision A | pass: scan shift on 16 chains, four-state reset, utilization, SLVT share, skew, insertion delay, floorplan check |
 | Revision B | revb-b1 on flow-20: SIGNOFF OPEN, 28 checks pass; slack (hold -2.0 ps, one endpoint) and clocks (TT clock-pin slew) pending; own checks pass |
 | Hand-off views | revision A built from flow-20 (`make handoff-a`, runs/handoff-a.rst); revision B built from revb-b1 (`make handoff-b`, runs/handoff-b.rst) |

@@ -17,6 +17,12 @@ ORFS = $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/enif_tc/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
+# The clock tree stops the flow when a register's clock pin passes CTS_CLOCK_SLEW_PS at TT on
+# placement estimates (cts_slew_tt.tcl). Sign-off allows 60 ps on extracted wires, and on
+# flow-20 the estimate read 67.0 ps where the extraction gave 85.9 (a ratio of 1.28), so the
+# stage allows 45 ps.
+CTS_CLOCK_SLEW_PS ?= 45
+
 # STAGE INPUTS
 # A stage's stamp is named after the hash of its inputs and of the stage before, so a stage
 # runs again when their content changes, whatever the file dates.
@@ -26,13 +32,13 @@ SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/enif_tc_flow.sdc constraints/enif
 FLOORPLAN_INPUTS = flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/macro_place.tcl \
   flow/scripts/blockages.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/supply.tcl
-CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_slew_tt.tcl
 ECO_INPUTS = $(sort $(wildcard flow/scripts/eco_*.tcl)) constraints/enif_tc_func.sdc constraints/enif_tc_common.sdc
 
 SYNTH_HASH := $(call flow_hash,$(FLOW_VARIANT) $(FLOW_DONT_USE) $(FLOW_RTL),$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(call flow_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
 PLACE_HASH := $(call flow_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
-CTS_HASH := $(call flow_hash,$(PLACE_HASH),$(CTS_INPUTS))
+CTS_HASH := $(call flow_hash,$(PLACE_HASH) $(CTS_CLOCK_SLEW_PS),$(CTS_INPUTS))
 ROUTE_HASH := $(call flow_hash,$(CTS_HASH) route,)
 ECO_HASH := $(call flow_hash,$(ROUTE_HASH),$(ECO_INPUTS))
 FILL_HASH := $(call flow_hash,$(ECO_HASH),flow/scripts/fill_pre.tcl)
@@ -74,6 +80,8 @@ $(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/place-$(PLACE_HASH)
 	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* \
 	  $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_slew_tt.tcl RUN_LOG_NAME_STEM=4_cts_slew_tt \
+	  ENIF_DB=$(CURDIR)/$(FLOW_RESULTS)/4_cts.odb ENIF_CLOCK_SLEW_PS=$(CTS_CLOCK_SLEW_PS)
 	touch $@
 
 # Global and detailed route. The flow stops when global routing overflows. The routed
@@ -85,11 +93,12 @@ $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_pre_eco.odb
 	touch $@
 
-# Repair on extracted parasitics and incremental route, from 5_2_pre_eco.odb to 5_2_route.odb.
+# Extraction of the routed database in a session of its own, then repair on those parasitics
+# and the incremental route of the touched nets, from 5_2_pre_eco.odb to 5_2_route.odb.
 $(FLOW_STAMPS)/eco-$(ECO_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	touch $@
 
 # Fill cells on the repaired database.

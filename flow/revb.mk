@@ -16,10 +16,10 @@ REVB_START_STAMP ?= $(FLOW_STAMPS)/gds-$(FINAL_HASH)
 REVB_ANCHORS ?= stage_t.t_replay=stage_t.t_collide
 REVB_SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
 # incremental routes the touched nets only, full routes every signal net again. incremental
-# needs a revision A database that no extraction rewrote before it was written (revb-05 on
-# flow-16). The revision B run of record (revb-b1, on flow-20) routed in full, so full is the
-# default until incremental has run on flow-20.
-REVB_ROUTE ?= full
+# needs a revision A database that no extraction rewrote before it was written: revb-06 on
+# flow-18 met broken wires. Revision A's ECO stage extracts in a session of its own, so its
+# database serves, and incremental is the default (revb-08 on flow-20).
+REVB_ROUTE ?= incremental
 
 ORFS_REVB = $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(REVB_VARIANT) NUM_CORES=$(FLOW_CORES) \
@@ -28,7 +28,7 @@ ORFS_REVB = $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)
 # STAGE INPUTS
 REVB_SYNTH_INPUTS = $(wildcard eco/*) $(SYNTH_INPUTS)
 REVB_ECO_INPUTS = flow/scripts/revb_netlist.py flow/scripts/revb_patch.py flow/scripts/revb_netlist.tcl \
-  flow/scripts/revb_extract.tcl flow/scripts/revb_eco.tcl
+  flow/scripts/eco_common.tcl flow/scripts/revb_eco.tcl
 REVB_SYNTH_HASH := $(call flow_hash,$(REVB_VARIANT) $(REVB_RTL) $(FLOW_DONT_USE),$(REVB_SYNTH_INPUTS))
 REVB_ECO_HASH := $(call flow_hash,$(REVB_SYNTH_HASH) $(FINAL_HASH) $(REVB_ROUTE),$(REVB_ECO_INPUTS))
 

@@ -90,23 +90,48 @@ while {$changed} {
   }
 }
 
-# Gates within 80 um of a group's first gate share a feed buffer.
-set limit [ord::microns_to_dbu 80.0]
-set groups {}
-foreach gate $gates {
-  lassign [$gate getLocation] x y
-  set index 0
-  foreach group $groups {
-    lassign [[lindex $group 0] getLocation] group_x group_y
-    if {abs($x - $group_x) + abs($y - $group_y) <= $limit} break
-    incr index
+# Items within LIMIT (dbu, Manhattan) of a group's first item join that group. LOCATE is a
+# command that gives an item's place.
+proc near_groups {items limit locate} {
+  set groups {}
+  foreach item $items {
+    lassign [{*}$locate $item] x y
+    set index 0
+    foreach group $groups {
+      lassign [{*}$locate [lindex $group 0]] group_x group_y
+      if {abs($x - $group_x) + abs($y - $group_y) <= $limit} break
+      incr index
+    }
+    if {$index < [llength $groups]} {
+      lset groups $index [concat [lindex $groups $index] [list $item]]
+    } else {
+      lappend groups [list $item]
+    }
   }
-  if {$index < [llength $groups]} {
-    lset groups $index [concat [lindex $groups $index] $gate]
-  } else {
-    lappend groups [list $gate]
-  }
+  return $groups
 }
+
+# A clock buffer of MASTER named NAME, fed from the net INPUT, driving a new clock net NAME_net.
+proc new_clock_buffer {master name input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
+proc cell_place {inst} {
+  return [$inst getLocation]
+}
+
+proc pin_place {iterm} {
+  return [lrange [$iterm getAvgXY] 1 2]
+}
+
+# Gates within 80 um of a group's first gate share a feed buffer.
+set groups [near_groups $gates [ord::microns_to_dbu 80.0] cell_place]
 
 # A feed buffer stands halfway between the trunk driver and its gates, so that neither
 # its input stub nor its own net is long.
@@ -129,11 +154,7 @@ foreach group $groups {
     lappend ys $y
   }
   set name "clock_gate_feed_$feeds"
-  set buffer [odb::dbInst_create $block $feed_master $name]
-  set feed [odb::dbNet_create $block "${name}_net"]
-  $feed setSigType CLOCK
-  [$buffer findITerm A] connect $trunk_net
-  [$buffer findITerm Y] connect $feed
+  lassign [new_clock_buffer $feed_master $name $trunk_net] buffer feed
   foreach gate $group {
     [$gate findITerm CLK] connect $feed
   }
@@ -180,6 +201,55 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 51 "Moved $moved leaf buffers to their registers"
+
+# FAR REGISTERS
+# The tree builder can also hang a register straight on a branch buffer far from it. In
+# flow-20 stage_output.tex_trilinear sat 59 um from clkbuf_2_0_0_stage_output.output_clk,
+# whose other loads are buffers, and its clock pin saw 85.9 ps at the typical corner against
+# sign-off's 60 ps. A register more than 35 um from its driver gets a leaf buffer of its own,
+# fed from the same net and placed at it; far registers within 10 um of each other share one.
+# The added buffer brings such a register, which sat a level or more above its neighbours,
+# nearer their arrival.
+set limit [ord::microns_to_dbu 35.0]
+set near [ord::microns_to_dbu 10.0]
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [pin_place $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+      lappend far $iterm
+    }
+  }
+  foreach group [near_groups $far $near pin_place] {
+    set name "clock_far_leaf_$split"
+    lassign [new_clock_buffer $leaf_master $name $net] buffer leaf
+    set xs {}
+    set ys {}
+    set names {}
+    foreach iterm $group {
+      lassign [pin_place $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      lappend names [[$iterm getInst] getName]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 57 "$name under [$driver getName] drives $names"
+    incr split
+  }
+}
+utl::info FLW 58 "$split leaf buffers for registers far from their drivers"
 detailed_placement
 
 # BANK CLOCK PINS

@@ -10,23 +10,12 @@ set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 
 # PARASITICS
-# The sign-off's cut resistances and extraction rules, so that the repair sees its wires.
-# The global-route estimate comes first only to serve the nets that repair changes, since
-# the resizer estimates those again from the source that was set last.
-proc extract {name} {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-define_process_corner -ext_model_index 0 X
+# The routed database extracted with the sign-off's rules in a session of its own
+# (eco_extract.tcl). The global-route estimate comes first only to serve the nets that
+# repair changes, since the resizer estimates those again from the source that was set last.
+source $::env(ENIF_SCRIPTS)/eco_common.tcl
 estimate_parasitics -global_routing
-extract 5_2_pre_eco
+read_parasitics $::env(RESULTS_DIR)/5_2_pre_eco.spef
 
 # CONSTRAINTS
 # The functional constraints as the sign-off reads them. Its shift checks are the scan
@@ -38,38 +27,8 @@ set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_pre_eco.spef
-}
+read_parasitics $::env(RESULTS_DIR)/5_2_pre_eco.spef
 set_dont_use $::env(DONT_USE_CELLS)
-
-# FIGURES
-proc violations {check corner} {
-  sta::redirect_string_begin
-  report_check_types $check -violators -scenes $corner
-  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
-}
-
-proc figures {} {
-  set row {}
-  foreach {corner side} {slow max fast min slow min fast max} {
-    lappend row [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]]
-  }
-  lappend row [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
-  foreach corner $::env(CORNERS) {
-    lappend row [violations -max_slew $corner] [violations -max_capacitance $corner]
-  }
-  return $row
-}
-
-proc connections {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-  }
-  return $pins
-}
 
 set before [figures]
 set cells_before {}
@@ -206,14 +165,13 @@ foreach inst $locked {
 check_placement
 
 # ROUTE
-# Every net is routed again, in the flow's own way: a full global route writes fresh
-# guides, every signal wire is removed, and detailed route runs in a session of its own
-# (eco_route.tcl). Two other ways failed on this block. Detailed route in this session,
-# after repair and extraction, left a route that check_drc found dirty (29,417 markers in
-# a 40 x 30 um box of flow-18, against 33 in the flow's own route) while reporting none
-# itself. Keeping the untouched nets' wires and removing only those of the touched nets
-# gave 588,261 violations in the first pass of detailed route (flow-19, stopped), as it
-# had on flow-16 (eco-01).
+# Only the touched nets are routed again: a net whose pins changed, or which reaches a new or
+# resized cell, loses its wires, the incremental global route gives it a new guide, and
+# detailed route, with the arguments of the flow's own, keeps every other wire. In flow-19
+# and eco-01 this failed (588,261 violations in the first pass of detailed route, and
+# checkConnectivity breaks on 1,832 nets) because those sessions had extracted the database
+# in the same session, which rewrites every wire (eco_common.tcl). Extraction now runs in a
+# session of its own that writes no database.
 set touched {}
 dict for {name pins} [connections $block] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -228,18 +186,39 @@ foreach inst $changed {
     }
   }
 }
-global_route -end_incremental
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set after [figures]
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+file delete -force $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+foreach name [detailed_route_retrying $route_args] {
+  dict set touched $name 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 80 "Nets left unrouted after the ECO route"
+}
+set touched_file [open $::env(REPORTS_DIR)/eco_nets.txt w]
+puts $touched_file [join [lsort [dict keys $touched]] \n]
+close $touched_file
 
 # RESULT
 # After repair, on the extraction for unchanged nets and global-route estimates for the
 # touched ones. The sign-off gives the figures of the routed result.
-set after [figures]
 set added 0
 foreach inst $changed {
   if {![dict exists $cells_before [$inst getName]]} {
@@ -264,6 +243,6 @@ foreach name [dict keys $cells_before] {
 puts [format "%-26s %10s %10s" "cells added" "" $added]
 puts [format "%-26s %10s %10s" "cells removed" "" $removed]
 puts [format "%-26s %10s %10s" "cells resized" "" [expr {[llength $changed] - $added}]]
-puts [format "%-26s %10s %10s" "nets changed" "" [dict size $touched]]
+puts [format "%-26s %10s %10s" "nets rerouted" "" [dict size $touched]]
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb
+save $::env(RESULTS_DIR)/5_2_route.odb

@@ -13,12 +13,7 @@ set_thread_count $::env(NUM_CORES)
 # PARASITICS
 # Revision A's extraction comes from the netlist session, and the routed result is extracted
 # once 6_1_fill.odb has been written.
-source $::env(ENIF_SCRIPTS)/revb_extract.tcl
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source $::env(ENIF_SCRIPTS)/eco_common.tcl
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -27,37 +22,10 @@ set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc violations {check corner} {
-  sta::redirect_string_begin
-  report_check_types $check -violators -scenes $corner
-  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
-}
-
-proc figures {} {
-  set row {}
-  foreach {corner side} {slow max fast min slow min fast max} {
-    lappend row [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]]
-  }
-  lappend row [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
-  foreach corner $::env(CORNERS) {
-    lappend row [violations -max_slew $corner] [violations -max_capacitance $corner]
-  }
-  return $row
-}
-
 read_parasitics $::env(REVB_START_SPEF)
 set before [figures]
 
 # STARTING STATE
-proc connections {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-  }
-  return $pins
-}
-
 proc cell_states {block} {
   set cells {}
   foreach inst [$block getInsts] {
@@ -422,23 +390,8 @@ proc route {touched_name report} {
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $output]
-    if {![llength $pins] || $attempt == 4} {
-      utl::error FLW 86 "detailed_route failed on attempt $attempt: $message"
-    }
-    foreach {line inst_name term} $pins {
-      set net [[[$::block findInst $inst_name] findITerm $term] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set touched [$net getName] 1
-      utl::info FLW 85 "[$net getName] loses its wires for $inst_name/$term"
-    }
+  foreach name [detailed_route_retrying $arguments] {
+    dict set touched $name 1
   }
   if {![design_is_routed]} {
     utl::error FLW 98 "Nets left unrouted after $report"
@@ -459,26 +412,13 @@ repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repa
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 legalize
 
-# After detailed_route in a session with the constraints sourced, write_db has ended with an
-# error from the port-delay helper once the file was complete (the ECO stage of revision A
-# met it). The error is reported and the run goes on, since the final report and the
-# sign-off read the file again.
-proc save {name} {
-  set file $::env(RESULTS_DIR)/$name
-  if {[catch {write_db $file} message]} {
-    if {![file exists $file] || [file size $file] == 0} {
-      utl::error FLW 84 "write_db $name: $message"
-    }
-    utl::warn FLW 83 "write_db $name ended with: $message"
-  }
-}
 
 # ROUTE
 set touched [touched_nets $pins_start $cells_start]
 utl::info FLW 99 "[llength $::new_cells] patch cells, [dict size $touched] nets to route"
 route touched revb_route
 check_antennas -report_file $::env(REPORTS_DIR)/revb_antennas.log
-save 5_2_route.odb
+save $::env(RESULTS_DIR)/5_2_route.odb
 
 # FILL
 # The placer fills every gap again, and each filler that matches one of revision A's in
@@ -531,7 +471,7 @@ dict for {name state} $cells_start {
   }
 }
 
-save 6_1_fill.odb
+save $::env(RESULTS_DIR)/6_1_fill.odb
 
 extract $::env(RESULTS_DIR)/revb_routed.spef
 read_parasitics $::env(RESULTS_DIR)/revb_routed.spef

@@ -207,9 +207,13 @@ utl::info FLW 51 "Moved $moved leaf buffers to their registers"
 # flow-20 stage_output.tex_trilinear sat 59 um from clkbuf_2_0_0_stage_output.output_clk,
 # whose other loads are buffers, and its clock pin saw 85.9 ps at the typical corner against
 # sign-off's 60 ps. A register more than 35 um from its driver gets a leaf buffer of its own,
-# fed from the same net and placed at it; far registers within 10 um of each other share one.
-# The added buffer brings such a register, which sat a level or more above its neighbours,
-# nearer their arrival.
+# placed at it; far registers within 10 um of each other share one. Where the driver also
+# clocks registers near it, the new buffer is fed from the driver's input, beside the
+# driver, so the far register keeps the depth of those neighbours: fed from the driver's
+# output (cts-07a, cts-07b) such registers came a buffer later and became the latest of the
+# tree (up to 347.6 ps against 311.9 at SS). Where the far registers are the only ones on a
+# net of buffers, the new buffer is fed from that net, which brings them a level nearer the
+# depth of the leaves below.
 set limit [ord::microns_to_dbu 35.0]
 set near [ord::microns_to_dbu 10.0]
 set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
@@ -220,17 +224,20 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
   set far {}
+  set feed $net
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [pin_place $iterm] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
       lappend far $iterm
+    } else {
+      set feed [[$driver findITerm A] getNet]
     }
   }
   foreach group [near_groups $far $near pin_place] {
     set name "clock_far_leaf_$split"
-    lassign [new_clock_buffer $leaf_master $name $net] buffer leaf
+    lassign [new_clock_buffer $leaf_master $name $feed] buffer leaf
     set xs {}
     set ys {}
     set names {}
@@ -245,7 +252,7 @@ foreach net [$block getNets] {
     $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
       [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 57 "$name under [$driver getName] drives $names"
+    utl::info FLW 57 "$name on [$feed getName] ([$driver getName]) drives $names"
     incr split
   }
 }

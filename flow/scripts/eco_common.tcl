@@ -52,30 +52,60 @@ proc connections {block} {
 
 # DETAILED ROUTE
 # A pin that the router finds without an access point, on a net that kept its wires
-# (DRT-1231), is met by taking that net's wires away too and routing again, at most four
-# times. The names of those nets are returned.
-proc detailed_route_retrying {arguments} {
+# (DRT-1231), stops detailed_route in its second or third iteration. On flow-20 both ECOs met
+# it at stage_output.x_texel[58] SI and then x_texel[84] SI, flops in adjacent rows at the
+# same x, each time after a restart: the pins lie in one crowded spot, and the router reaches
+# a further kept net there on each run. So each such pin takes away the wires of every
+# signal net on the standard cells within NEAR_UM of its cell (about 290 nets at 2.5 um
+# there), and the route runs again, at most six times. Clock nets keep their wires. The
+# names of the nets that lost wires are returned.
+proc nets_near {inst near_um} {
+  set block [ord::get_db_block]
+  set near [ord::microns_to_dbu $near_um]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $near}]
+  set y0 [expr {[$box yMin] - $near}]
+  set x1 [expr {[$box xMax] + $near}]
+  set y1 [expr {[$box yMax] + $near}]
+  set nets {}
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc detailed_route_retrying {arguments {near_um 2.5}} {
   set block [ord::get_db_block]
   set extra {}
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
     set output [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $output]
-    if {![llength $pins] || $attempt == 4} {
+    if {![llength $pins] || $attempt == 6} {
       utl::error FLW 86 "detailed_route failed on attempt $attempt: $message"
     }
     foreach {line inst_name term} $pins {
-      set net [[[$block findInst $inst_name] findITerm $term] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      set inst [$block findInst $inst_name]
+      set nets [nets_near $inst $near_um]
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        lappend extra [$net getName]
       }
-      lappend extra [$net getName]
-      utl::info FLW 85 "[$net getName] loses its wires for $inst_name/$term"
+      utl::info FLW 85 "$inst_name/$term has no access point: [llength $nets] nets within $near_um um lose their wires"
     }
   }
-  return $extra
+  return [lsort -unique $extra]
 }
 
 # After detailed_route in a session with the constraints sourced, write_db has ended with an

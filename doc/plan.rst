@@ -352,26 +352,27 @@ Worst paths of the routed block
 -------------------------------
 
 ``make worst-paths`` reports the worst path of each budgeted group at SS on the final
-database with its extracted parasitics. The figures below are from flow-20, the routed
-block of this revision A, whose sign-off gives +4.6 ps of setup slack over all paths.
+database with the sign-off's extracted parasitics. The figures below are from flow-21, the
+release run of revision A (commit da5754f), whose sign-off gives +12.0 ps of setup slack
+over all paths.
 
 =====================================  =========  ==========================================
 group                                  slack      budget it is held to
 =====================================  =========  ==========================================
-issue loop to bank enables and words   +224.3 ps  830 ps of logic and wire (issue loop)
-issue loop to crossbar selects         +474.7 ps  830 ps of logic and wire (issue loop)
-issue loop to clock-gate enables       +14.2 ps   830 ps, less the gated subtree's delay
-bank read path                         +633.8 ps  734 ps after clock-to-data (estimate)
-mem_req_ready into the advance logic   +8.0 ps    556 ps inside the block
-ring_clk to clk crossing               +302.8 ps  1176 ps bound (set_max_delay)
-clk to ring_clk crossing               +961.3 ps  1176 ps bound (set_max_delay)
+issue loop to bank enables and words   +236.8 ps  830 ps of logic and wire (issue loop)
+issue loop to crossbar selects         +479.3 ps  830 ps of logic and wire (issue loop)
+issue loop to clock-gate enables       +43.6 ps   830 ps, less the gated subtree's delay
+bank read path                         +626.4 ps  734 ps after clock-to-data (estimate)
+mem_req_ready into the advance logic   +12.3 ps   556 ps inside the block
+ring_clk to clk crossing               +301.2 ps  1176 ps bound (set_max_delay)
+clk to ring_clk crossing               +959.6 ps  1176 ps bound (set_max_delay)
 =====================================  =========  ==========================================
 
 Every issue-loop path starts at the same T lane field, which selects the half of lane 1.
 The clock-gate enables keep the least issue-loop margin, because each gate takes its
 clock ahead of its registers by the delay of its gated subtree, and since flow-18 the
 gates are fed from the trunk to shorten the insertion delay (runs/cts-insertion.rst).
-In flow-16 this group had +233.9 ps. mem_req_ready is the
+In flow-16 this group had +233.9 ps and in flow-20 +14.2 ps. mem_req_ready is the
 block's worst endpoint, as it was in the first placement. The paths through a bank rest
 on the typical-only SRAM model and are estimates.
 
@@ -500,31 +501,36 @@ Clock tree
 ==========
 
 The clock enters at the southwest corner. The tree runs east along the south band
-and north into the channels. Three steps after CTS correct what the tree builder
-does on its own.
+and north into the channels. The tree builder's result is corrected in five steps
+after CTS (flow/scripts/cts_post.tcl).
 
-- The builder would give the banks a tree of their own, clocked well ahead of the
-  flops. Their clock pins are taken off the net for CTS, and each bank then joins
-  the nearest leaf that is not behind a clock gate, because a gated leaf would stop
-  the bank whenever its stage holds.
-- Behind a clock gate the builder spreads its branch points over the box of the
-  gate's registers, and points that land on a bank are legalized into a channel far
-  from their registers. Such a leaf buffer is moved back to the centre of its
+- Clock gate feed. The builder gives the nine clock gates a tree of their own, rooted
+  at their centre far east of the clock pin, and then delays the register tree by as
+  many buffers to match. The gates are fed from the trunk instead, one buffer to each
+  group of gates within 80 um, and the delay buffers and the fork buffer ahead of the
+  register tree come out (runs/cts-insertion.rst).
+- Leaf buffers. Behind a clock gate the builder spreads its branch points over the box
+  of the gate's registers, and points that land on a bank are legalized into a channel
+  far from their registers. Such a leaf buffer is moved back to the centre of its
   registers.
-- The builder balances the gates only coarsely, so each gated branch is brought to
-  the mean arrival of the ungated registers, by taking its clock from ahead of a
-  delay buffer or by adding one.
+- Far registers. A register more than 35 um from its clock driver gets a leaf buffer
+  of its own at its place, fed beside the driver where the driver also clocks near
+  registers, so that it keeps their depth (runs/clock-slew-tt.rst).
+- Bank clock pins. The builder would give the banks a tree of their own, clocked well
+  ahead of the flops. Their clock pins are taken off the net for CTS, and each bank
+  then joins the nearest leaf that is not behind a clock gate, because a gated leaf
+  would stop the bank whenever its stage holds.
+- Gated branches. Each gated branch is brought to within 15 ps of the mean arrival of
+  the ungated registers by delay buffers ahead of its gate.
+
+The flow loads only the slow and fast corners, so the clock stage then reads the tree
+with the typical libraries alone and stops when an estimated clock pin passes 45 ps
+(flow/scripts/cts_slew_tt.tcl), which stands for about 58 ps on extracted wires
+against the 60 ps limit.
 
 The clock buffers are SLVT, which takes about 30 ps off the insertion delay at the
-slow corner (390 to 360 ps) for some 700 cells, well inside the 35% share.
-
-On the first routed block (runs/flow-12) the sign-off measures 53.7 ps of skew,
-24 ps of port skew and 48 ps of worst clock-pin slew at the typical corner. At the
-slow corner the registers sit between 313 and 369 ps, so the insertion delay misses
-its 350 ps target by 19 ps. The gated branches are about 50 ps deeper than the
-ungated tree, and the builder delays the ungated tree to match them, so the depth of
-the gated branches sets the figure. Shallower branches need more clock gates, each
-over fewer registers. This miss is open.
+slow corner (390 to 360 ps) for some 700 cells, well inside the 35% share. The
+figures of the routed tree are those of the release run in the README.
 
 ========================================  ======================
 target                                    value

@@ -267,16 +267,55 @@ estimates for the changed nets, and the full reroute took 3.5 ps of it, so the s
 that repair_timing put on the miss-queue pointer's fanout to the tag write enables. The RTL
 fix of that path (the registered queue head) is not in this database.
 
+eco-06: extraction apart, route of the touched nets only
+--------------------------------------------------------
+
+The stage now runs in two sessions (flow/flow.mk). flow/scripts/eco_extract.tcl reads
+5_2_pre_eco.odb, extracts it with the sign-off's rules and writes 5_2_pre_eco.spef, and
+writes no database. flow/scripts/eco_repair.tcl reads the database and that SPEF (both
+corners), repairs as before, legalizes only new and resized cells, and then routes only the
+touched nets: those nets lose their wires, ``global_route -end_incremental`` gives them new
+guides, and detailed_route (the flow's arguments) keeps every other wire. It writes
+5_2_route.odb. The failures of eco-01 and flow-19 came from extracting in the session that
+then routed or wrote the database, which rewrites every wire; no session does that now.
+
+eco-06 ran the two sessions on a copy of flow-20's 5_2_pre_eco.odb (the stock route of
+flow-20, before its ECO) on 5 threads, then fill, the final report and GDS (46 minutes,
+16.3 GB at most)::
+
+  figure                         before after repair
+  setup, slow (ps)                  8.3        8.3
+  hold, fast (ps)                   1.5        4.2
+  slew pins, slow                     2          0
+  cells added                                   10
+  cells resized                                  1
+  nets rerouted                                311
+
+detailed_route stopped in its second iteration with DRT-1231 on a pin of a net that kept
+its wires (stage_output.x_texel[58] SI). The revision B test on the same database met the
+same pin and then x_texel[84] SI, one restart each: the pins lie in one crowded spot. The
+stage therefore takes the wires off every signal net on the cells within 2.5 um of the
+named cell (291 nets here) and routes again, up to six times
+(flow/scripts/eco_common.tcl). The second attempt routed without the error: 647, 201,
+165, 93 and 84 violations, then 82 in each of 42 more iterations that changed nothing.
+Of the 82, 69 were spacing between clock wires that kept their wires and VDD or VSS on M1
+and M2, and 4 were shorts reported on net12211 and net12213, two nets of the repair. The
+sign-off read that route as clean (``signoff run signoff/enif_tc.toml -j 6`` in the work
+area, 12 minutes): routing, drc, lvs, slack (setup +8.5 ps, hold +4.2 ps at
+FF) and 25 more checks pass, and SIGNOFF OPEN stands only on the TT clock-pin slew of
+flow-20's tree (88.5 ps), which the far-register change of cts-07c addresses. We have not
+found why the router left those markers or why the sign-off does not see them; the release
+run's ECO stage reached 0 violations (README).
+
 Not checked
 -----------
 
 - Only the timing group of the sign-off ran on eco-05. DRC, LVS, antennas, routing and the
   power grid were not run on its GDS, and ``make signoff`` has not run with the new stages.
-- ``make eco`` fails on the write_db error above, so ``make signoff`` stops at the eco stage
-  until that is found, although the database it writes is complete.
-- The stage reroutes every net, so its route costs about as much as the block's own
-  detailed route, and revision A's wiring changes everywhere, not only at the 619 changed
-  nets.
+- The write_db error above is caught by eco_common.tcl's save procedure, which fails only
+  when the file is missing or empty. Its cause was not found.
+- eco-05 rerouted every net. Since eco-06 the stage routes only the touched nets, but
+  each DRT-1231 restart still runs the router's first iterations over the whole die.
 - The stage loads func only. Shift was judged by the sign-off alone.
 - The second global_route prints no report of its own in the log, so whether it rewrote
   every guide or only those that needed it was not checked. eco-03, without it, stopped at

@@ -236,3 +236,31 @@ the TT clock-pin slew of revision A (83.2 ps). The own checks for revision B pas
 shift through the 16 chains of 364 to 370 flops, four-state reset on the netlist,
 utilization 51.7%, SLVT 7.4%, skew 53.7 ps, latest clk register 290.3 ps, floorplan check,
 macros and supply shapes unchanged).
+
+revb-08: the incremental route on flow-20
+-----------------------------------------
+
+``make revb-eco REVB_ROUTE=incremental`` ran on a copy of flow-20's results (work area of
+its own, 5 threads, 67 minutes) with the revision B scripts of c69f9e6, whose DRT-1231
+retry then took away only the named pin's net. The patch placed 32 cells and 91 nets were
+to be routed. detailed_route stopped twice with DRT-1231, at stage_output.x_texel[58] SI
+and then x_texel[84] SI, flops in adjacent rows at the same x; each restart ran the first
+iterations over the whole die again (about 11 minutes each). The third attempt went 629,
+239, 237, 161 and 158 violations and then 158 in each of 18 more iterations that changed
+nothing; all 158 were spacing between kept clock wires and VDD or VSS on M1 and M2. Its
+table (flow extraction)::
+
+  figure                         rev. A patch placed     routed
+  setup, slow (ps)                  4.6    -1148.2       14.0
+  hold, fast (ps)                   3.3        3.3        4.8
+  hold, slow (ps)                   9.0        9.0        8.9
+  nets rerouted                                            93
+
+(-1148.2 ps is the patch placed with its nets unrouted and unrepaired.) The sign-off of
+that database (``signoff run signoff/enif_tc_revb.toml -j 4`` in the work area, with the
+hold row taken off its pending list) gives SIGNOFF OPEN, 30 checks passed: routing, drc,
+lvs and frozen pass (35 cells added, 1 removed, 0 moved, 134 nets rerouted against 24,377
+in revb-b1), setup +7.9 ps and hold +4.8 ps at FF, so the hold miss of revb-07 and revb-b1
+on scan_in[8] is gone with the kept port wire. Only the TT clock-pin slew of flow-20's tree
+(85.9 ps) stays open. The retry now clears every signal net within 2.5 um of the named
+cell (flow/scripts/eco_common.tcl), and incremental is the default route of revision B.

@@ -38,3 +38,8 @@ revb-06,2026-12-21,b401d59+,eco stopped,,,,,,,,make revb-eco on flow-18 (32 patc
 flow-20,2026-12-21,903e2bf,signoff,4.6,0.0,4.5,0,0,5462,41118,flow-18's route and ECO repair with a full global route and detailed route in a session of its own; routing drc and lvs pass; setup +4.6 ps hold +4.5 ps no slew miss; insertion 290.5 ps skew 56.1 ps (measure) 53.7 ps (sign-off); one clock pin at 85.9 ps at TT (limit 60) is the only miss
 revb-07,2026-12-21,b401d59+,signoff,7.6,0.0,-2.0,0,0,5466,41152,make revb-eco REVB_ROUTE=full on a copy of flow-18 (32 patch cells and 3 repair buffers; every signal net rerouted); route 0 violations and 0 antenna violations after 8 iterations; the old fill overlapped its own restored fillers (DPL-0033) and was redone from its 5_2_route.odb with the fixed fill (41879 of 42001 fillers back); 62 min at 6 threads 16.7 GB; sign-off FAIL on hold -2.0 ps at FF (scan_in[8] to stage_output.r_sideband[31] SI; new) and TT clock-pin slew 83.2 ps on tex_trilinear CLK (as revision A) and the missing record row; cells added 35 removed 1 moved 0; frozen equiv routing drc lvs pass
 revb-b1,2026-12-21,10a9fb5,signoff,7.6,0.0,-2.0,0,0,5466,41152,revision B on flow-20 with REVB_ROUTE=full (script of 18:52; fill finished from its 5_2_route.odb with the fill of b401d59); 35 cells added 0 moved 24377 nets rerouted; SIGNOFF OPEN with hold -2.0 ps on scan_in[8] and the TT clock-pin slew; saving exactly 1; own checks pass
+cts-07a,2026-12-21,c69f9e6,cts,,,,,,,,clock-tree stage from flow-20's placement; far registers (over 35 um from their driver) get a BUFx4 leaf fed from the driver's output; 9 added; TT clock-pin estimate 41.9 ps (flow-20 67.0); SS latest 345.2 skew 82.2 ps port spread 44.9 ps; the far registers became the latest; dropped
+cts-07b,2026-12-21,c69f9e6+,cts,-26.5,-72.9,1.7,,,,,clock-tree stage; as cts-07a with a leaf's buffer fed from the leaf driver's input; SS latest 347.6 skew 84.8 ps (two stage_f registers under a mixed driver 35 ps late); FF skew 62.4 ps; 2959 hold buffers; dropped
+cts-07c,2026-12-21,da5754f,cts,-59.5,-624.5,0.3,,,,,clock-tree stage; new buffer fed beside the driver whenever the driver also clocks near registers; SS latest 312.3 mean 285.8 skew 53.2 ps port spread 24.2 ps; FF skew 56.4 ps; TT clock-pin estimate 41.9 ps (a bank pin); 2959 hold buffers; in the flow
+eco-06,2026-12-21,c69f9e6+,signoff,8.5,0.0,4.2,0,0,,,ECO stage test on a copy of flow-20's 5_2_pre_eco.odb: extraction in its own session and repair on that SPEF (10 cells added 1 resized; 2 slew pins and 4 hold endpoints fixed); route of the touched nets only; DRT-1231 at x_texel[58] SI then the 291 nets within 2.5 um rerouted (311 nets in all); 82 router markers left (clock-to-rail spacing and 4 on repair nets) that sign-off reads as clean; 46 min at 5 threads 16.3 GB; SIGNOFF OPEN 29 passed with only flow-20's TT clock-pin slew (88.5 ps)
+revb-08,2026-12-21,c69f9e6,signoff,7.9,0.0,4.8,0,0,,,make revb-eco REVB_ROUTE=incremental on a copy of flow-20; 32 patch cells; DRT-1231 at x_texel[58] then x_texel[84] SI (one net each); 158 clock-to-rail markers left that sign-off reads as clean; 67 min at 5 threads; SIGNOFF OPEN 30 passed with only flow-20's TT clock-pin slew (85.9 ps); hold +4.8 ps (scan_in[8] miss gone); 35 added 1 removed 0 moved 134 nets rerouted

@@ -73,7 +73,11 @@ class Patch:
         blif = os.path.join(self.work, f"{tag}.blif")
         merged = os.path.join(self.work, f"{tag}_fraig.blif")
         leaf_names, outputs = netlists.write_blif(blif, views, outputs_of)
-        result = subprocess.run(["yosys-abc", "-c", f"read_blif {blif}; strash; fraig; write_blif {merged}"],
+        # fraig's default of 100 backtracks a SAT problem left tags.hit[2] unproven on the
+        # release database of revision A, and the patch then copied its whole cone (98 cells
+        # in place of 32, setup -342 ps after the route). With 10,000 it is proven and the
+        # patch step takes 80 s.
+        result = subprocess.run(["yosys-abc", "-c", f"read_blif {blif}; strash; fraig -C 10000; write_blif {merged}"],
                                 capture_output=True, text=True)
         if result.returncode != 0 or not os.path.isfile(merged):
             raise PatchError(f"ABC failed on {blif}: {result.stdout[-2000:]}{result.stderr[-2000:]}")

@@ -23,10 +23,11 @@ ring_clk      200 MHz     asynchronous to clk, enters on the north edge
 The block has no divided or generated clocks. The clk tree inside the block is built
 to at most 350 ps insertion delay and 80 ps skew, to match the address unit and the
 filter, which clock their side of the request and texel ports at the same delay. In
-flow-20 the latest clk register is at 290.5 ps at SS, the earliest at 234.4 ps and the
-mean 255.5 ps (scripts/measure.py), and the sign-off's skew is 53.7 ps. The top level
+flow-21, the release run of revision A, the latest clk register is at 283.7 ps at SS, the
+earliest at 236.2 ps and the mean 257.1 ps (scripts/measure.py), and the sign-off's skew
+is 52.3 ps. The top level
 balances its neighbours to the mean arrival at the block's port registers, which the
-hand-off SDC gives per corner (238.9 ps at SS, 183.0 ps at TT, 153.4 ps at FF for clk),
+hand-off SDC gives per corner (240.4 ps at SS, 184.2 ps at TT, 154.4 ps at FF for clk),
 and counts its own skew to those neighbours inside the port budgets below. In shift
 mode both clocks run at 100 MHz.
 
@@ -75,19 +76,20 @@ the neighbours should know.
 - req_ready, tex_valid, mem_req_valid and ring_out_valid pass one AND gate with the
   synchronized reset after their flop.
 
-The slack left inside the block on each interface in flow-20, with the project's
-constraints on the routed netlist and its SPEF (run handoff-a), is as follows. The worst
+The slack left inside the block on each interface in flow-21, with the project's
+constraints on the routed netlist and its SPEF (the release run's ``make handoff``,
+runs/handoff-a.rst), is as follows. The worst
 is mem_req_ready into the advance logic.
 
 ===========================  ===============  ===============
 interface                    setup at SS      hold at FF
 ===========================  ===============  ===============
-request inputs               +484.7 ps        +8.6 ps
-texel outputs                +298.3 ps        +39.8 ps
-line request and fill in     +6.6 ps          +6.9 ps
-line request out             +203.4 ps        +74.6 ps
-ring inputs                  +2829.4 ps       +14.0 ps
-ring outputs                 +2744.6 ps       +43.1 ps
+request inputs               +479.3 ps        +12.4 ps
+texel outputs                +307.5 ps        +36.8 ps
+line request and fill in     +12.0 ps         +5.6 ps
+line request out             +201.3 ps        +69.8 ps
+ring inputs                  +2832.3 ps       +13.5 ps
+ring outputs                 +2729.4 ps       +42.9 ps
 ===========================  ===============  ===============
 
 
@@ -182,7 +184,7 @@ the block is held to 2% of the supply on each rail, measured from those M7 pins,
 4 mW taken for each of the eight SRAMs. The drop of the GPU grid down to the pins
 adds to this figure, so the top-level team must hold its own share such that the sum
 stays within the chip's limit. We report the measured block figure with each
-hand-off for that purpose. flow-20 drops 0.50% (3.5 mV) at 63.3 mW on the workload run,
+hand-off for that purpose. flow-21 drops 0.51% (3.5 mV) at 63.3 mW on the workload run,
 an estimate that rests on the 4 mW taken for each bank. Of a 2% budget per rail for the
 chip, the top level may therefore take up to 1.5% down to the block's M7 pins.
 
@@ -242,10 +244,10 @@ applies its own. Note the following about the models.
 
 - Input setup and hold match the routed paths exactly.
 - Each output has one clock-to-output table, taken from its late paths, so hold at the
-  outputs is optimistic in the model (by 28 to 34 ps per interface at SS and 188 ps on
-  tex_valid in run handoff-a). Output hold must be judged on the netlist with SPEF and the
-  hand-off SDC.
-- The clock-to-output tables are 9 to 20 ps pessimistic at SS.
+  outputs is optimistic in the model (by 19 to 33 ps per interface at SS and 108 ps on
+  tex_valid in the release run's handoff of revision A). Output hold must be judged on the
+  netlist with SPEF and the hand-off SDC.
+- The clock-to-output tables are 10 to 25 ps pessimistic at SS.
 - The banks have only a typical view, and write_timing_model drops the 10% derate that the
   constraints give them, so paths through the banks are estimates at every corner.
 - Shift mode has no model. It is timed on the netlist with the shift SDC.
@@ -260,14 +262,14 @@ both SDCs take the func figures.
 ======  ==============  ===================
 corner  clk mean (ps)   ring_clk mean (ps)
 ======  ==============  ===================
-SS      238.9           103.8
-TT      183.0           78.7
-FF      153.4           65.5
+SS      240.4           103.3
+TT      184.2           78.3
+FF      154.4           65.2
 ======  ==============  ===================
 
-These figures are from run handoff-a on the flow-20 database. The project's own
-constraints name a reference register instead, whose late arrival the timer uses, so the
-block's sign-off slacks on the ports are 17.5 ps (SS) and 10.0 ps (FF) tighter on inputs
+These figures are from the release run's ``make handoff`` on flow-21's database. The
+project's own constraints name a reference register instead, whose late arrival the timer uses, so the
+block's sign-off slacks on the ports are 16.5 ps (SS) and 10.0 ps (FF) tighter on inputs
 and looser on outputs than the hand-off SDC gives. ``make handoff`` reads each SDC in a
 fresh session on the netlist with SPEF, and fails on any warning while reading, on any
 unconstrained endpoint in func mode, and on a port slack more than 25 ps off the project's
@@ -276,7 +278,8 @@ constraints.
 Status
 ------
 
-Revision A's views were built from the flow-20 database in run handoff-a. That database is
-not signed off only because one clock pin exceeds the 60 ps slew limit at TT (see
-runs/flow-18.rst). The Liberty models and all timing figures rest on the typical-only SRAM
-model and are estimates until that model is replaced.
+Both revisions' views were built by the release run's ``make handoff``: revision A's from
+flow-21 and revision B's from revb-b3, the databases that ``signoff run`` signs off
+(SIGNOFF PASS for enif_tc and enif_tc_revb; runs/handoff-a.rst, runs/handoff-b.rst). The
+Liberty models and all timing figures rest on the typical-only SRAM model and are estimates
+until that model is replaced.

@@ -732,7 +732,8 @@ advance is formed about 1,063 ps after the clock edge at the clk pin and reaches
 the req_ready logic through a buffer at 1,136 ps, so f_replay arrives there about
 100 ps ahead of it, not 400 ps. The req_ready flop sits near the request pins, about
 40 um west of t_collide, and the worst path into it stays the one through advance.
-The revision B figures are estimates until the ECO's own sign-off has run.
+These are estimates from before the ECO. Routed, revision B's sign-off (revb-b3) gives
++12.6 ps of setup slack over all paths and +4.1 ps of hold at FF.
 
 The issue loop gains no gate level. t_replay takes the pin that t_collide had in the
 issue[1] term, and f_replay takes the pin that f_collide had in collision_entering.
@@ -804,12 +805,13 @@ legalization makes and layers would also freeze signal wires. A small own check
 therefore compares the macro origins and orientations and the shapes of the supply
 nets with revision A's database.
 
-Fill covers the scheduler room since the stripes leave before fill. We count fill
-and tap cells in cells_added and cells_removed like any other instance, because the
-frozen check compares instances. Tap cells stay in place, and the new cells go
+Fill covers the scheduler room since the stripes leave before fill. The ECO's own
+table counts fill and tap cells like any other instance, but the sign-off's frozen
+check leaves fill out of cells_added and cells_removed: in revb-b3 it counts 34 cells
+added and 1 removed, where the ECO's table counts 154 added and 121 removed with the
+fillers replaced around the new cells. Tap cells stay in place, and the new cells go
 between them. The ECO removes fill only where a new cell lands and fills only the
-gaps that leaves, so each new cell adds at most two fill cells and the total stays
-under about 250 of the 300 allowed.
+gaps that leaves.
 
 Measured saving
 ---------------

@@ -9,6 +9,80 @@ does not exist::
 
   handoff: revision b has no routed database ('build/flow/results/asap7/enif_tc/revb' lacks 6_final.odb or 6_final.gds)
 
+Views of flow-21 (release run)
+------------------------------
+
+``make handoff`` ran after ``make signoff-revb`` in the release run's build folder, at commit
+0a616d2, on flow-21's 6_final.odb (revision A of the release; build/handoff/a). Every
+extraction, model and check session passed::
+
+  handoff check SS func: passed      handoff check SS shift: passed      handoff check SS model: passed
+  handoff check FF func: passed      handoff check FF shift: passed      handoff check FF model: passed
+  handoff check TT func: passed      handoff check TT shift: passed      handoff check TT model: passed
+
+=========================  ==========  =====================================================
+file                       bytes       made by
+=========================  ==========  =====================================================
+enif_tc.gds                59,772,848  copy of 6_final.gds
+enif_tc.lef                146,495     write_abstract_lef -bloat_occupied_layers
+enif_tc.v                  6,790,276   write_verilog without the physical-only cells
+enif_tc_SS.spef            73,564,947  extract_parasitics, SS session
+enif_tc_FF.spef            73,564,947  extract_parasitics, FF session
+enif_tc_TT.spef            73,564,947  extract_parasitics, TT session
+enif_tc_SS.lib             721,014     write_timing_model, SS session
+enif_tc_FF.lib             718,856     write_timing_model, FF session
+enif_tc_TT.lib             719,595     write_timing_model, TT session
+enif_tc_func_SS.sdc        5,521       scripts/handoff_sdc.tcl
+enif_tc_func_FF.sdc        5,508       scripts/handoff_sdc.tcl
+enif_tc_func_TT.sdc        5,508       scripts/handoff_sdc.tcl
+enif_tc_shift_SS.sdc       5,525       scripts/handoff_sdc.tcl
+enif_tc_shift_FF.sdc       5,512       scripts/handoff_sdc.tcl
+enif_tc_shift_TT.sdc       5,512       scripts/handoff_sdc.tcl
+=========================  ==========  =====================================================
+
+Mean clock arrivals at the port registers, as written into the hand-off SDC:
+
+======  ==============  ===================
+corner  clk mean (ps)   ring_clk mean (ps)
+======  ==============  ===================
+SS      240.4           103.3
+TT      184.2           78.3
+FF      154.4           65.2
+======  ==============  ===================
+
+The Liberty arcs against the routed timing: worst slack through each arc with the model in a
+shell of the block's ports against the routed netlist with SPEF, both under the hand-off
+SDC at nominal delay (slack in ps; the check prints every interface)::
+
+  corner arc             model   routed  model - routed
+  SS  tex_valid    max   331.7   341.8   -10.1
+  SS  tex_valid    min   322.0   214.4   107.6
+  SS  req_valid    max   554.7   554.7     0.0
+  SS  req_valid    min    75.4    75.4     0.0
+  SS  mem_fill_data max  376.0   376.0     0.0
+  SS  mem_fill_data min   90.8    90.8     0.0
+  FF  tex_valid    max   491.9   496.1    -4.2
+  FF  tex_valid    min   176.0   122.4    53.6
+  FF  req_valid    max   606.4   606.4     0.0
+  FF  req_valid    min    38.5    38.5     0.0
+  FF  mem_fill_data max  473.9   473.9     0.0
+  FF  mem_fill_data min   31.1    31.1     0.0
+  TT  tex_valid    max   433.8   440.4    -6.6
+  TT  tex_valid    min   230.3   157.3    73.0
+  TT  req_valid    max   589.5   589.5     0.0
+  TT  req_valid    min    53.4    53.4     0.0
+  TT  mem_fill_data max  439.5   439.5     0.0
+  TT  mem_fill_data min   54.2    54.2     0.0
+
+The input setup and hold arcs (req_valid, mem_fill_data) match the routed paths exactly.
+The clock-to-output table of tex_valid is 4 to 10 ps pessimistic for setup, and hold at the
+outputs is optimistic in the model (107.6 ps at SS on tex_valid, 26.7 ps on the texel bus
+and 33.2 ps on the line request), as in the earlier runs: write_timing_model keeps one
+clock-to-output table a pin, from its late paths. The hand-off SDC gives every interface the
+project's slack shifted by 16.5 ps at SS, 13.3 ps at TT and 10.0 ps at FF (7.8, 5.6 and 4.6 ps
+for ring_clk), for the reason given under "Hand-off SDC against the project's constraints"
+below.
+
 Views of flow-20
 ----------------
 

@@ -264,3 +264,53 @@ in revb-b1), setup +7.9 ps and hold +4.8 ps at FF, so the hold miss of revb-07 a
 on scan_in[8] is gone with the kept port wire. Only the TT clock-pin slew of flow-20's tree
 (85.9 ps) stays open. The retry now clears every signal net within 2.5 um of the named
 cell (flow/scripts/eco_common.tcl), and incremental is the default route of revision B.
+
+revb-b2 and revb-b3: the release run
+------------------------------------
+
+In the release run (``make signoff`` from a clean checkout of da5754f, revision A flow-21)
+the patch step reported::
+
+  change off with {'stage_t.t_replay/QN': ('stage_t.t_collide/QN', False)}: 3 of 7428 endpoints still differ
+  round 2: 2 endpoints differ, 0 new registers to connect
+    request_input.ready/D rewired
+    tags.hit[2]/D rewired
+  cells added 98, removed 1, nets driven anew 1
+
+On flow-20 the same step had proven tags.hit[2] equal and rewired only request_input.ready
+(32 cells). Here ABC's fraig, at its default of 100 backtracks a SAT problem, left tags.hit[2]
+unproven, and the patch drove that endpoint from a copy of its whole cone in the patched
+synthesis, placed at the centre of its neighbours. The route was clean (0 violations), but
+the sign-off (revb-b2) failed::
+
+  slack setup/func/SS -0.34242 ns (at least 0), stage_f.g_register[0].lane_fields[171]$_DFF_P_/QN to tags.hit[2]$_DFF_P_/D
+  electrical slew/func/SS 9 pins over; worst revb_cell_118/B 0.3777 ns (at most 0.32)
+
+and its record check failed on those figures. The same inputs given to the patch step with
+``fraig -C 10000`` gave the 32-cell patch of flow-20 in 80 seconds, and that is the fix
+(commit 0a616d2, flow/scripts/revb_patch.py). The patch was correct either way; only its
+size and placement differed.
+
+At 0a616d2, ``make signoff-revb`` and then ``make handoff`` ran in the release run's build
+folder. Revision A's stages were up to date (their input hashes are unchanged), and revision B
+was rebuilt from its patch step (revb-b3; the ECO, its sign-off and its own checks took 28
+minutes at 8 threads).
+The incremental route had 89 nets to route and ended in 6 iterations (459, 44, 51, 1, 1 and
+0 violations) without DRT-1231. Its table (flow extraction)::
+
+  figure                         rev. A patch placed     routed
+  setup, slow (ps)                 18.1    -1135.5       18.0
+  hold, fast (ps)                   2.3        2.3        4.1
+  hold, slow (ps)                  14.3       14.3       14.4
+  setup, fast (ps)                230.4     -596.4      230.3
+  slew pins, slow                     0          0          0
+  nets rerouted                                            89
+  route violations                                          0
+
+The sign-off gives SIGNOFF PASS for enif_tc_revb, 31 checks passed: setup +12.6 ps at SS,
+hold +4.1 ps at FF, clock-pin slew 38.3 ps at TT, frozen with 34 cells added, 1 removed,
+none moved and 127 nets rerouted, and the saving at exactly 1. The own checks pass: scan
+shift through 16 chains of 364 to 370 flops, four-state reset on the netlist, utilization
+51.7%, SLVT 7.4%, skew 48.3 ps, latest clk register 284.4 ps, the floorplan check (21 items)
+and the macro and supply comparison (8 macros, 43,957 supply shapes on 2 nets).
+runs/signoff.csv was recorded from this database (``signoff run ... --record``).

@@ -43,3 +43,6 @@ cts-07b,2026-12-21,c69f9e6+,cts,-26.5,-72.9,1.7,,,,,clock-tree stage; as cts-07a
 cts-07c,2026-12-21,da5754f,cts,-59.5,-624.5,0.3,,,,,clock-tree stage; new buffer fed beside the driver whenever the driver also clocks near registers; SS latest 312.3 mean 285.8 skew 53.2 ps port spread 24.2 ps; FF skew 56.4 ps; TT clock-pin estimate 41.9 ps (a bank pin); 2959 hold buffers; in the flow
 eco-06,2026-12-21,c69f9e6+,signoff,8.5,0.0,4.2,0,0,,,ECO stage test on a copy of flow-20's 5_2_pre_eco.odb: extraction in its own session and repair on that SPEF (10 cells added 1 resized; 2 slew pins and 4 hold endpoints fixed); route of the touched nets only; DRT-1231 at x_texel[58] SI then the 291 nets within 2.5 um rerouted (311 nets in all); 82 router markers left (clock-to-rail spacing and 4 on repair nets) that sign-off reads as clean; 46 min at 5 threads 16.3 GB; SIGNOFF OPEN 29 passed with only flow-20's TT clock-pin slew (88.5 ps)
 revb-08,2026-12-21,c69f9e6,signoff,7.9,0.0,4.8,0,0,,,make revb-eco REVB_ROUTE=incremental on a copy of flow-20; 32 patch cells; DRT-1231 at x_texel[58] then x_texel[84] SI (one net each); 158 clock-to-rail markers left that sign-off reads as clean; 67 min at 5 threads; SIGNOFF OPEN 30 passed with only flow-20's TT clock-pin slew (85.9 ps); hold +4.8 ps (scan_in[8] miss gone); 35 added 1 removed 0 moved 134 nets rerouted
+flow-21,2026-12-21,da5754f,signoff,12.0,0.0,4.5,0,0,5464,41124,release run: make signoff from a clean checkout; far-register leaves (9); TT clock-pin check at the tree stage 41.9 ps estimated; route 28 min at 8 threads; ECO stage extracted apart and routed the touched nets only (9 cells added 2 resized; 6 0 violations; no DRT-1231); SIGNOFF PASS 30 passed; clock-pin slew 38.3 ps at TT; skew 52.3 ps; port skew 21.2 ps; insertion 283.7 ps latest; own checks pass
+revb-b2,2026-12-21,da5754f,signoff,-342.4,-342.4,4.1,0,0,,41157,revision B in the release run: ABC fraig at 100 backtracks left tags.hit[2] unproven so the patch copied its cone (98 cells); route 0 violations; SIGNOFF FAIL on setup -342 ps (lane_fields[171] to tags.hit[2]) and slew on 9 pins of the copy (and record)
+revb-b3,2026-12-21,0a616d2,signoff,12.6,0.0,4.1,0,0,5469,41157,revision B in the same build folder at 0a616d2 (fraig -C 10000): 32 patch cells; incremental route of 89 nets 0 violations no DRT-1231; SIGNOFF PASS 31 passed; 34 added 1 removed 0 moved 127 nets rerouted; saving exactly 1; own checks pass; macros and supply shapes unchanged

@@ -17,16 +17,16 @@ enif_tc,wire_length_um,356940
 enif_tc_revb,bench_cycles_saved_per_identical_pair,1
 enif_tc_revb,bench_hit_latency_cycles,8
 enif_tc_revb,bench_peak_texels_per_cycle,8
-enif_tc_revb,cell_area_um2,5466.44
+enif_tc_revb,cell_area_um2,5468.72
 enif_tc_revb,core_area_um2,22071.2
 enif_tc_revb,die_area_um2,23409.1
 enif_tc_revb,excepted_endpoints,2120
 enif_tc_revb,exceptions,8
-enif_tc_revb,hold_slack_ns,-0.002019
+enif_tc_revb,hold_slack_ns,0.004055
 enif_tc_revb,max_delays_ns,1.176
 enif_tc_revb,period_ns,1.176
-enif_tc_revb,power_mw,63.2569
-enif_tc_revb,setup_slack_ns,0.007592
+enif_tc_revb,power_mw,63.2983
+enif_tc_revb,setup_slack_ns,0.0126
 enif_tc_revb,synth_cells,37804
 enif_tc_revb,timed_endpoints,26659
-enif_tc_revb,wire_length_um,355140
+enif_tc_revb,wire_length_um,357939

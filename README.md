@@ -13,59 +13,78 @@ rules are in doc/interface.rst.
 
 ## Status
 
-The figures below are from the runs of this commit's flow: flow-20 for revision A (RTL of 6b5a206, flow of
-903e2bf) and revb-b1 for revision B (eco/enif_tc_revb.patch on flow-20's database, routed by the revision B script as it stood before commit b401d59's fill fix and finished from its routed database by the fixed fill), with sign-off command 1.6d.
-Both were built stage by stage in one build folder. The single `make signoff` from a clean checkout that the
-release needs has not been run, so there is no release and no v1.0 tag.
+Release 1.0. Both revisions are signed off: `signoff run` gives **SIGNOFF PASS** for
+enif_tc (revision A) and for enif_tc_revb (revision B), with sign-off command 1.6d, and every
+own check passes on both.
 
-Revision A is not signed off. Its sign-off gives SIGNOFF OPEN: every check passes except one clock pin, whose slew
-at the typical corner is 85.9 ps against 60 ps, and that row stands in signoff/pending with its cause. Setup
-(+4.6 ps), hold (+4.5 ps), slew, routing, DRC, LVS, IR drop and the port budgets are met, and every own check
-passes, the clock insertion delay (290.5 ps against 350 ps) among them.
-
-Revision B is built by its ECO on flow-20's database (run revb-b1) and is not signed off either. Its sign-off gives SIGNOFF OPEN with two listed misses: the same TT clock pin as revision A (83.2 ps), and hold at FF by -2.0 ps on one scan input (scan_in[8]), whose port wire changed in the full reroute after hold repair. The ECO adds 35 cells and moves none (frozen check), saves exactly one cycle per identical pair on both measured streams, and passes every own check. Its route is a full reroute of the signal nets, not the incremental route of the touched nets alone that the ECO plan asks for (runs/revb-eco.rst).
+The figures below come from the release run. `make signoff` and then `make handoff` ran on a
+clean checkout of commit da5754f, with build/ linked to an empty folder. That run built
+revision A from synthesis to GDS and signed it off (run flow-21). Its revision B failed
+sign-off (revb-b2: setup -342 ps and slew on 9 pins, in a cone that the patch step had copied
+because ABC left one endpoint unproven; runs/revb-eco.rst). Commit 0a616d2 fixed the patch
+step, and `make signoff-revb` and then `make handoff` ran in the same build folder at that
+commit. Revision A's stages were up to date there, since the hashes of their inputs had not
+changed, and revision B was built again from its patch step and signed off (revb-b3). So the
+figures do not come from one single uninterrupted `make signoff`: revision A was built and
+signed off at da5754f, whose revision A inputs equal 0a616d2's, and revision B at 0a616d2.
+Commits after 0a616d2 change only documents and records.
+A second `make signoff` and `make handoff` from a clean checkout of 0a616d2 was started to
+give one uninterrupted run; its clock tree and routed database of revision A are
+byte-identical to flow-21's (same SHA-1). Its verdicts are not in this commit.
 
 | item | state |
 |---|---|
 | RTL, bench, reference model, Murphi models | closed for both revisions: 12 bench runs each against the cycle-exact model; coverage 100% of lines and branches; mutants pass with one survivor argued unreachable (runs/revb-function.rst) |
-| Constraints by mode, flow to placement, CI | closed: `.ci/run` passed from a clean checkout of 9c35948 in 21 minutes (6 passed, 0 failed); later commits change records, documents and revision B's sign-off configuration |
-| Clock tree | closed: gates fed from the trunk, latest clk register 290.5 ps, skew 56.1 ps (runs/cts-insertion.rst, flow-20) |
-| ECO repair stage on the routed database | closed: `make eco` repairs slew, setup and hold on the extraction and routes the block again (runs/eco-stage.rst, runs/flow-18.rst) |
-| `signoff run`, revision A | flow-20: SIGNOFF OPEN, 28 checks pass; clocks open on one TT clock-pin slew (pending) |
-| Own checks, revision A | pass: scan shift on 16 chains, four-state reset, utilization, SLVT share, skew, insertion delay, floorplan check |
-| Revision B | revb-b1 on flow-20: SIGNOFF OPEN, 28 checks pass; slack (hold -2.0 ps, one endpoint) and clocks (TT clock-pin slew) pending; own checks pass |
-| Hand-off views | revision A built from flow-20 (`make handoff-a`, runs/handoff-a.rst); revision B built from revb-b1 (`make handoff-b`, runs/handoff-b.rst) |
-| Release 1.0 | open: the clean `make signoff` of both revisions has not been run |
+| Constraints by mode, flow to placement, CI | closed: `.ci/run` passes from a clean checkout (function checks of both revisions, flow through placement, early sign-off): a clean checkout of 0a616d2 with an empty HOME passed in 18 minutes, 6 passed and 0 failed |
+| Clock tree | closed: gates fed from the trunk, far registers on leaves of their own, clock-pin slew at TT checked at the tree stage (runs/cts-insertion.rst, runs/clock-slew-tt.rst) |
+| ECO stage on the routed database | closed: `make eco` extracts in a session of its own, repairs slew, setup and hold on that extraction and routes only the touched nets (runs/eco-stage.rst) |
+| Revision A | flow-21: SIGNOFF PASS, 30 checks passed (frozen, antenna, rebuilt and levels have nothing to judge); own checks pass; runs/signoff.csv recorded from it |
+| Revision B | revb-b3: SIGNOFF PASS, 31 checks passed (antenna, rebuilt and levels have nothing to judge); own checks pass, macros and supply shapes unchanged; runs/signoff.csv recorded from it |
+| Hand-off views | built for both revisions by the release run's `make handoff` in build/handoff/a and b; every check session passed (runs/handoff-a.rst, runs/handoff-b.rst). Views are built, not committed |
+| Release 1.0 | tag v1.0 |
+
+What is not done or rests on estimates:
+
+- Timing through the banks rests on their typical-only Liberty (derated by 10%), so those
+  slacks, power and IR drop are estimates.
+- The floorplan check (scripts/check_floorplan.py) runs in `make place-check` and on
+  revision B's final database in `make own-checks-revb`, but `make own-checks` does not run
+  it on revision A's final database. We ran it by hand on flow-21's 6_final.odb: 21 passed.
+- In the ECO tests on flow-20 the router ended with markers that sign-off reads as clean
+  (82 and 158, mostly clock wires against the rails on M1 and M2). The release run's two
+  ECO routes ended with none. Why the router left them was not found (runs/eco-stage.rst).
+- One mutant survives in each revision's mutants run (96.7% killed): victim_line bit 1 stuck
+  at 0 in lane 0's hit flag, a fault that no stimulus can reach, since lane 1 fetches only
+  after lane 0 has issued in the same half (runs/revb-function.rst). No test can kill it.
 
 ## Targets and results
 
-| target | specification | revision A, flow-20 | revision B, revb-b1 |
+| target | specification | revision A, flow-21 | revision B, revb-b3 |
 |---|---|---|---|
-| core clock, setup | 1176 ps at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +4.6 ps (mem_req_ready path) | +7.6 ps |
-| core clock, hold | 8 ps uncertainty, FF | +4.5 ps | -2.0 ps on scan_in[8] (miss, pending) |
-| ring clock | 5 ns, asynchronous; crossings bounded at 1.176 ns | crossings pass, worst +302.8 ps | crossings pass |
+| core clock, setup | 1176 ps at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | +12.0 ps | +12.6 ps |
+| core clock, hold | 8 ps uncertainty, FF | +4.5 ps | +4.1 ps |
+| ring clock | 5 ns, asynchronous; crossings bounded at 1.176 ns | crossings pass, worst +301.2 ps | crossings pass |
 | shift mode | 100 MHz, 16 chains (15 clk, 1 ring_clk) within 10% | 369 to 370 and 364 flops, 1.6% apart; shift passes | 369 to 370 and 364 flops, 1.6% apart; shift passes |
-| port budgets | 470 ps request and texel, 590 ps memory, 2.0 ns ring | met, port skew 28.8 ps | met, port skew 29.5 ps |
-| clock skew | 80 ps | 53.7 ps (sign-off), 56.1 ps (measure.py) | 54.0 ps (sign-off), 53.7 ps (measure.py) |
-| insertion delay | 350 ps | 290.5 ps latest, 255.5 ps mean | 290.3 ps latest, 256.5 ps mean |
-| clock-pin slew | 60 ps at TT (sign-off) | 85.9 ps on one pin (miss, pending) | 83.2 ps on the same pin (miss, pending) |
+| port budgets | 470 ps request and texel, 590 ps memory, 2.0 ns ring | met, port skew 21.2 ps (at most 58.8) | met, port skew 21.2 ps |
+| clock skew | 80 ps | 52.3 ps (sign-off), 47.5 ps (measure.py) | 52.7 ps (sign-off), 48.3 ps (measure.py) |
+| insertion delay | 350 ps | 283.7 ps latest, 257.1 ps mean | 284.4 ps latest, 257.1 ps mean |
+| clock-pin slew | 60 ps at TT (sign-off) | 38.3 ps | 38.3 ps |
 | SLVT share | at most 35% of cells | 7.4% | 7.4% |
 | utilization | 52% (cells over core less banks) | 51.6% | 51.7% |
-| static IR drop | 2% per rail at 4 mW per SRAM | 0.50% (estimate) | 0.50% (estimate) |
+| static IR drop | 2% per rail at 4 mW per SRAM | 0.51% (estimate) | 0.51% (estimate) |
 | electrical | Liberty slew and capacitance, port buffers | pass | pass |
-| DRC, LVS, routing | no marker beyond a stock block's | pass | pass; macros and grid unchanged (own check) |
+| DRC, LVS, routing | no marker beyond a stock block's | pass | pass; macros and supply shapes unchanged (own check) |
 | peak throughput | 8 texels per cycle (goal at least 7.95) | 8.0 (bench run workload) | 8.0 |
 | hit latency | at most 8 cycles | 8 | 8 |
 | one cycle saved per identical pair | exactly 1 on a clamped-level workload | (revision A's count, checked on its RTL) | 1 on both measured streams |
-| ECO size | at most 300 cells added, 1,500 moved | | 35 added, 1 removed, 0 moved; 24,377 nets rerouted |
-| size | about 48,000 cells planned, corrected to 37,600 at synthesis | 37,695 at synthesis, 41,118 placed | 37,804 at synthesis, 41,152 placed |
+| ECO size | at most 300 cells added, 1,500 moved | | 34 added, 1 removed, 0 moved; 127 nets rerouted |
+| size | about 48,000 cells planned, corrected to 37,600 at synthesis | 37,695 at synthesis, 41,124 placed | 37,804 at synthesis, 41,157 placed |
 | outline | 1.6:1, die at most 23,410 um2 | core 187.92 x 117.45 um, die 192.24 x 121.77 um (23,409 um2) | same |
 | power | not a target | 63.3 mW on the workload run (estimate) | 63.3 mW (estimate) |
 
-Timing through the banks rests on their typical-only Liberty (derated by 10%), so those slacks, power and IR drop
-are estimates. Run records are in runs/ (runs.csv, flow-12.rst, flow-16.rst, flow-18.rst, cts-insertion.rst,
-eco-stage.rst, revb-eco.rst, revb-function.rst, handoff-a.rst, synth-sizing.rst). The limits give `cells = 75200`,
-twice the corrected planned size of 37,600 cells, and a die area of at most 23,410 um2.
+Run records are in runs/ (runs.csv, and a record of each run that decided something). The
+limits give `cells = 75200`, twice the corrected planned size of 37,600 cells, and a die area
+of at most 23,410 um2.
 
 ## Building
 
@@ -103,6 +122,6 @@ placement with its database checks, and runs `signoff run --early` on the placed
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | ORFS configuration, hook scripts and make targets |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both revisions and the locked limits; there is no pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |

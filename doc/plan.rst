@@ -1069,33 +1069,31 @@ Results
 -------
 
 Runs and their records are kept in runs/, and the sign-off figures in
-runs/signoff.csv. The first pass to GDS (runs/flow-12) gave these figures. Every
-figure through a bank rests on the typical-only SRAM model and is an estimate.
+runs/signoff.csv. The release run gave these figures: revision A is flow-21 and
+revision B is revb-b3 (runs/flow-21.rst, runs/revb-eco.rst), and ``signoff run`` gives
+SIGNOFF PASS for both. Every figure through a bank rests on the typical-only SRAM model
+and is an estimate.
 
-=====================================  ================  =====================
-figure                                 value             target
-=====================================  ================  =====================
-bench peak_texels_per_cycle            8                 at least 7.95
-bench hit_latency_cycles               8                 at most 8
-setup slack, func, slow corner         +9.6 ps           0 or more
-hold slack, func, fast corner          +0.6 ps           0 or more
-clk skew                               53.7 ps           80 ps
-clk insertion delay, slow corner       313 to 369 ps     350 ps (missed)
-clock-pin slew, typical corner         48 ps             60 ps
-static IR drop                         0.57%             2% per rail
-utilization                            52.14%            52%
-SLVT share                             6.7%              35% at most
-scan chains                            364 to 369 flops  within 10%
-=====================================  ================  =====================
+=====================================  ================  ================  =====================
+figure                                 revision A        revision B        target
+=====================================  ================  ================  =====================
+bench peak_texels_per_cycle            8                 8                 at least 7.95
+bench hit_latency_cycles               8                 8                 at most 8
+cycles saved per identical pair                          1                 exactly 1
+setup slack, func, slow corner         +12.0 ps          +12.6 ps          0 or more
+hold slack, func, fast corner          +4.5 ps           +4.1 ps           0 or more
+clk skew (sign-off)                    52.3 ps           52.7 ps           80 ps
+clk insertion delay, slow corner       283.7 ps          284.4 ps          350 ps
+clock-pin slew, typical corner         38.3 ps           38.3 ps           60 ps
+static IR drop                         0.51%             0.51%             2% per rail
+utilization                            51.6%             51.7%             52%
+SLVT share                             7.4%              7.4%              35% at most
+scan chains                            364 to 370 flops  364 to 370 flops  within 10%
+=====================================  ================  ================  =====================
 
-That sign-off run failed its electrical check (20 pins over the Liberty slew limit at
-the slow corner, and two scan ports without a buffer), and its first LVS run found
-n-wells without a tap under the scheduler stripes. The wells are fixed, and repair
-now keeps a 20% slew margin and the stitching buffers each scan port, but no run has
-shown these fixes yet. scripts/measure.py, reading the flow's SPEF, gives 56.0 ps of
-skew and 369.2 ps of insertion delay on the same database, so the insertion delay
-miss stands. For this document we ran model/selftest.py ourselves, which passes its
-ten checks.
+The first pass to GDS (runs/flow-12) missed the insertion delay (369 ps), the slew limit
+on 20 pins and LVS under the scheduler stripes. The runs between it and the release,
+and what each fixed, are in runs/runs.csv and the records beside it.
 
 
 RTL freeze

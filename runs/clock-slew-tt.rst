@@ -51,20 +51,20 @@ own (3.5 minutes), then flow/scripts/cts_measure.tcl as in cts-01 to cts-06 (glo
 the router's layers, arrivals in one session a corner). flow-20's own 4_cts.odb, measured
 the same way, is the baseline.
 
-=====================================  =========  =========  =========  =========
-figure (clock-tree stage, SS)           flow-20    cts-07a    cts-07b    cts-07c
-=====================================  =========  =========  =========  =========
-leaf buffers added                      0          9          9          9
-feed of the new buffer                  none       output     see below  see below
-TT clock-pin slew, estimate (ps)        67.0       41.9       41.9       41.9
-latest register (ps)                    313.8      345.2      347.6      312.3
-mean (ps)                               285.3      284.6      284.6      285.8
-skew (ps)                               53.8       82.2       84.8       53.2
-port-register spread from mean (ps)     26.2       44.9       21.0       24.2
-skew at FF (ps)                         n/a        n/a        62.4       56.4
-setup WNS at global route (ps)          -57.4      n/a        -26.5      -59.5
-hold buffers                            2954       n/a        2959       2959
-=====================================  =========  =========  =========  =========
+===================================  =========  =========  =========  =========
+figure (clock-tree stage, SS)        flow-20    cts-07a    cts-07b    cts-07c
+===================================  =========  =========  =========  =========
+leaf buffers added                   0          9          9          9
+feed of the new buffer               none       output     see below  see below
+TT clock-pin slew, estimate (ps)     67.0       41.9       41.9       41.9
+latest register (ps)                 313.8      345.2      347.6      312.3
+mean (ps)                            285.3      284.6      284.6      285.8
+skew (ps)                            53.8       82.2       84.8       53.2
+port-register spread from mean (ps)  26.2       44.9       21.0       24.2
+skew at FF (ps)                      n/a        n/a        62.4       56.4
+setup WNS at global route (ps)       -57.4      n/a        -26.5      -59.5
+hold buffers                         2954       n/a        2959       2959
+===================================  =========  =========  =========  =========
 
 - cts-07a fed every new buffer from its driver's output. Eight of the nine far registers
   then sat one buffer below their neighbours and became the latest of the tree.

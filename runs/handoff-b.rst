@@ -8,18 +8,18 @@ Views of revb-b3 (release run)
 0a616d2, on revb-b3's 6_final.odb (build/handoff/b). All nine check sessions passed (func,
 shift and model at SS, FF and TT).
 
-=========================  ==========
-file                       bytes
-=========================  ==========
-enif_tc.gds                59,865,502
-enif_tc.lef                146,495
-enif_tc.v                  6,794,496
-enif_tc_{SS,FF,TT}.spef    73,708,492
-enif_tc_SS.lib             721,006
-enif_tc_FF.lib             718,854
-enif_tc_TT.lib             719,589
-enif_tc_{func,shift}_*.sdc 5,508 to 5,525
-=========================  ==========
+===========================  ==========
+file                         bytes
+===========================  ==========
+enif_tc.gds                  59,865,502
+enif_tc.lef                  146,495
+enif_tc.v                    6,794,496
+enif_tc_{SS,FF,TT}.spef      73,708,492
+enif_tc_SS.lib               721,006
+enif_tc_FF.lib               718,854
+enif_tc_TT.lib               719,589
+enif_tc_{func,shift}_*.sdc   5,508 to 5,525
+===========================  ==========
 
 The LEF has the size of revision A's, since pins and macros are frozen. The mean clock
 arrivals at the port registers are revision A's within 0.03 ps:
@@ -65,18 +65,18 @@ We ran ``make handoff-b`` on revision B's database of run revb-b1 (build/flow/re
 asap7/enif_tc/revb), with the recipe of runs/handoff-a.rst. It took about 5 minutes on two
 threads, and every check session passed (func, shift and model at SS, TT and FF).
 
-=========================  ==========
-file                       bytes
-=========================  ==========
-enif_tc.gds                59,636,652
-enif_tc.lef                146,495
-enif_tc.v                  6,795,197
-enif_tc_{SS,FF,TT}.spef    73,359,557
-enif_tc_SS.lib             721,003
-enif_tc_FF.lib             718,794
-enif_tc_TT.lib             719,542
-enif_tc_{func,shift}_*.sdc 5,505 to 5,522
-=========================  ==========
+===========================  ==========
+file                         bytes
+===========================  ==========
+enif_tc.gds                  59,636,652
+enif_tc.lef                  146,495
+enif_tc.v                    6,795,197
+enif_tc_{SS,FF,TT}.spef      73,359,557
+enif_tc_SS.lib               721,003
+enif_tc_FF.lib               718,794
+enif_tc_TT.lib               719,542
+enif_tc_{func,shift}_*.sdc   5,505 to 5,522
+===========================  ==========
 
 The LEF is byte for byte the size of revision A's, since pins and macros are frozen. The
 mean clock arrivals follow revision A's within 1.7 ps.

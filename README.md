@@ -53,6 +53,9 @@ What is not done or rests on estimates:
 - In the ECO tests on flow-20 the router ended with markers that sign-off reads as clean
   (82 and 158, mostly clock wires against the rails on M1 and M2). The release run's two
   ECO routes ended with none. Why the router left them was not found (runs/eco-stage.rst).
+- 3,119 hold buffers remain in flow-21, 393 of them counted spare on the extracted wires.
+  Removing them crashed OpenROAD (GlobalRouter::removeNet), so the ECO stage only counts
+  them (runs/eco-stage.rst).
 - One mutant survives in each revision's mutants run (96.7% killed): victim_line bit 1 stuck
   at 0 in lane 0's hit flag, a fault that no stimulus can reach, since lane 1 fetches only
   after lane 0 has issued in the same half (runs/revb-function.rst). No test can kill it.

@@ -1,8 +1,8 @@
 flow-21: revision A in the release run
 ======================================
 
-``make signoff`` on a clean checkout of da5754f, with build/ linked to an empty folder, on
-8 flow threads and 8 sign-off threads (the defaults). It built revision A from synthesis to
+``make signoff`` on a clean checkout of da5754f (the first release run), with build/ linked
+to an empty folder, on 8 flow threads and 8 sign-off threads (the defaults). It built revision A from synthesis to
 GDS, ran ``signoff run signoff/enif_tc.toml`` and the own checks, and went on to revision B
 (revb-b2, runs/revb-eco.rst). The layout picture doc/images/enif_tc.png is this database
 (``make image``).
@@ -24,8 +24,10 @@ ECO stage              16         extraction apart, repair, route of touched net
 fill, final, GDS       2.0
 =====================  =========  =====================================================
 
-The clock tree and the routed database are the same as in the CTS test of cts-07c and, byte
-for byte (SHA-1 of 4_cts.odb and 5_2_pre_eco.odb), as in the second clean run at 0a616d2.
+The clock tree is the one of the CTS test cts-07c. The release run, a clean checkout of
+0a616d2 whose revision A inputs equal da5754f's, built the same 4_cts.odb, 5_2_pre_eco.odb,
+5_2_route.odb, 6_final.odb and 6_final.v byte for byte (SHA-1), and its sign-off and own
+checks gave the same figures.
 
 Global route
 ------------

@@ -12,9 +12,12 @@ does not exist::
 Views of flow-21 (release run)
 ------------------------------
 
-``make handoff`` ran after ``make signoff-revb`` in the release run's build folder, at commit
-0a616d2, on flow-21's 6_final.odb (revision A of the release; build/handoff/a). Every
-extraction, model and check session passed::
+``make handoff`` ran after ``make signoff-revb`` in the build folder of the first release
+run (da5754f), at commit 0a616d2, on flow-21's 6_final.odb (build/handoff/a). The release
+run's own ``make handoff`` (a clean checkout of 0a616d2, 11 minutes for both revisions)
+wrote the same netlist, LEF and Liberty files byte for byte, and its SDC files differ only in
+the database path named in their header line. Every extraction, model and check session
+passed::
 
   handoff check SS func: passed      handoff check SS shift: passed      handoff check SS model: passed
   handoff check FF func: passed      handoff check FF shift: passed      handoff check FF model: passed

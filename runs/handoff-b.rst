@@ -4,9 +4,11 @@ handoff-b: hand-off views of revision B
 Views of revb-b3 (release run)
 ------------------------------
 
-``make handoff`` ran after ``make signoff-revb`` in the release run's build folder, at commit
-0a616d2, on revb-b3's 6_final.odb (build/handoff/b). All nine check sessions passed (func,
-shift and model at SS, FF and TT).
+``make handoff`` ran after ``make signoff-revb`` in the build folder of the first release run,
+at commit 0a616d2, on revb-b3's 6_final.odb (build/handoff/b). All nine check sessions passed
+(func, shift and model at SS, FF and TT). The release run's own ``make handoff`` (clean
+checkout of 0a616d2) wrote the same netlist, LEF and Liberty files byte for byte; its SDC
+files differ only in the database path in their header line.
 
 ===========================  ==========
 file                         bytes

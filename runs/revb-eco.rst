@@ -268,8 +268,8 @@ cell (flow/scripts/eco_common.tcl), and incremental is the default route of revi
 revb-b2 and revb-b3: the release run
 ------------------------------------
 
-In the release run (``make signoff`` from a clean checkout of da5754f, revision A flow-21)
-the patch step reported::
+In the first release run (``make signoff`` from a clean checkout of da5754f, revision A
+flow-21) the patch step reported::
 
   change off with {'stage_t.t_replay/QN': ('stage_t.t_collide/QN', False)}: 3 of 7428 endpoints still differ
   round 2: 2 endpoints differ, 0 new registers to connect
@@ -314,3 +314,7 @@ shift through 16 chains of 364 to 370 flops, four-state reset on the netlist, ut
 51.7%, SLVT 7.4%, skew 48.3 ps, latest clk register 284.4 ps, the floorplan check (21 items)
 and the macro and supply comparison (8 macros, 43,957 supply shapes on 2 nets).
 runs/signoff.csv was recorded from this database (``signoff run ... --record``).
+
+The release run, ``make signoff`` from a clean checkout of 0a616d2 (93 minutes for both
+revisions at 8 flow threads), built revision B's 6_final.odb and 6_final.v byte for byte as
+revb-b3's and gave the same SIGNOFF PASS and figures.

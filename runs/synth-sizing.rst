@@ -1,5 +1,5 @@
 synth-sizing: TAG_SETS from the synthesized cell count
-=====================================================
+======================================================
 
 We synthesized the full top with the flow's own synthesis (flow/config.mk, ABC speed
 script, LVT first, WC corner) at both ends of the accepted range of ``TAG_SETS``. The

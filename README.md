@@ -17,20 +17,21 @@ Release 1.0. Both revisions are signed off: `signoff run` gives **SIGNOFF PASS**
 enif_tc (revision A) and for enif_tc_revb (revision B), with sign-off command 1.6d, and every
 own check passes on both.
 
-The figures below come from the release run. `make signoff` and then `make handoff` ran on a
-clean checkout of commit da5754f, with build/ linked to an empty folder. That run built
-revision A from synthesis to GDS and signed it off (run flow-21). Its revision B failed
-sign-off (revb-b2: setup -342 ps and slew on 9 pins, in a cone that the patch step had copied
-because ABC left one endpoint unproven; runs/revb-eco.rst). Commit 0a616d2 fixed the patch
-step, and `make signoff-revb` and then `make handoff` ran in the same build folder at that
-commit. Revision A's stages were up to date there, since the hashes of their inputs had not
-changed, and revision B was built again from its patch step and signed off (revb-b3). So the
-figures do not come from one single uninterrupted `make signoff`: revision A was built and
-signed off at da5754f, whose revision A inputs equal 0a616d2's, and revision B at 0a616d2.
-Commits after 0a616d2 change only documents and records.
-A second `make signoff` and `make handoff` from a clean checkout of 0a616d2 was started to
-give one uninterrupted run; its clock tree and routed database of revision A are
-byte-identical to flow-21's (same SHA-1). Its verdicts are not in this commit.
+The figures below come from the release run: `make signoff` and then `make handoff` on a
+clean checkout of commit 0a616d2, with build/ linked to an empty folder, at 8 flow threads.
+`make signoff` built revision A from synthesis to GDS, signed it off, ran the own checks,
+built revision B by its ECO on revision A's routed database, and signed that off, in 93
+minutes; both sign-offs gave SIGNOFF PASS and the target returned 0. Commits after 0a616d2
+change only documents and records.
+
+The same databases were built once before. A first release run from a clean checkout of
+da5754f signed off revision A (run flow-21) but failed revision B's sign-off (revb-b2:
+setup -342 ps and slew on 9 pins, in a cone that the patch step had copied because ABC
+left one endpoint unproven; runs/revb-eco.rst). Commit 0a616d2 fixed the patch step, and
+revision B rebuilt in that build folder passed (revb-b3). The release run at 0a616d2 gave
+revision A and revision B databases byte-identical to flow-21's and revb-b3's (SHA-1 of
+6_final.odb and 6_final.v), so those run records hold its figures, and runs/signoff.csv was
+recorded (`--record`) on those databases.
 
 | item | state |
 |---|---|
@@ -38,9 +39,9 @@ byte-identical to flow-21's (same SHA-1). Its verdicts are not in this commit.
 | Constraints by mode, flow to placement, CI | closed: `.ci/run` passes from a clean checkout (function checks of both revisions, flow through placement, early sign-off): a clean checkout of 0a616d2 with an empty HOME passed in 18 minutes, 6 passed and 0 failed |
 | Clock tree | closed: gates fed from the trunk, far registers on leaves of their own, clock-pin slew at TT checked at the tree stage (runs/cts-insertion.rst, runs/clock-slew-tt.rst) |
 | ECO stage on the routed database | closed: `make eco` extracts in a session of its own, repairs slew, setup and hold on that extraction and routes only the touched nets (runs/eco-stage.rst) |
-| Revision A | flow-21: SIGNOFF PASS, 30 checks passed (frozen, antenna, rebuilt and levels have nothing to judge); own checks pass; runs/signoff.csv recorded from it |
-| Revision B | revb-b3: SIGNOFF PASS, 31 checks passed (antenna, rebuilt and levels have nothing to judge); own checks pass, macros and supply shapes unchanged; runs/signoff.csv recorded from it |
-| Hand-off views | built for both revisions by the release run's `make handoff` in build/handoff/a and b; every check session passed (runs/handoff-a.rst, runs/handoff-b.rst). Views are built, not committed |
+| Revision A | release run (= flow-21): SIGNOFF PASS, 30 checks passed (frozen, antenna, rebuilt and levels have nothing to judge); own checks pass; runs/signoff.csv recorded from it |
+| Revision B | release run (= revb-b3): SIGNOFF PASS, 31 checks passed (antenna, rebuilt and levels have nothing to judge); own checks pass, macros and supply shapes unchanged; runs/signoff.csv recorded from it |
+| Hand-off views | built for both revisions by the release run's `make handoff` in build/handoff/a and b (11 minutes); every check session passed (runs/handoff-a.rst, runs/handoff-b.rst). Views are built, not committed |
 | Release 1.0 | tag v1.0 |
 
 What is not done or rests on estimates:
@@ -108,6 +109,10 @@ OpenROAD, Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout, Pytho
 | `make worst-paths` | the worst path of each budgeted group at SS |
 | `make signoff` | both revisions to GDS, the full `signoff run` of each and the own checks |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty per corner, and SDC per mode and corner, in `build/handoff/a` and `b` |
+
+On this machine (15 cores, 47 GB) the release run's `make signoff` took 93 minutes at the
+default 8 flow threads (detailed route 27 minutes and about 16 GB of memory), and `make
+handoff` 11 minutes. Runs repeat byte for byte at a fixed thread count (FLOW_CORES).
 
 CI (`.ci/run`) compares the committed vectors of both revisions with a fresh run of the model, runs lock, design,
 bench, coverage and mutants for revision A and lock, design, bench and mutants for revision B, runs the flow through

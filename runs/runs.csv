@@ -46,4 +46,4 @@ revb-08,2026-12-21,c69f9e6,signoff,7.9,0.0,4.8,0,0,,,make revb-eco REVB_ROUTE=in
 flow-21,2026-12-21,da5754f,signoff,12.0,0.0,4.5,0,0,5464,41124,release run: make signoff from a clean checkout; far-register leaves (9); TT clock-pin check at the tree stage 41.9 ps estimated; route 28 min at 8 threads; ECO stage extracted apart and routed the touched nets only (9 cells added 2 resized; 6 0 violations; no DRT-1231); SIGNOFF PASS 30 passed; clock-pin slew 38.3 ps at TT; skew 52.3 ps; port skew 21.2 ps; insertion 283.7 ps latest; own checks pass
 revb-b2,2026-12-21,da5754f,signoff,-342.4,-342.4,4.1,0,0,,41157,revision B in the release run: ABC fraig at 100 backtracks left tags.hit[2] unproven so the patch copied its cone (98 cells); route 0 violations; SIGNOFF FAIL on setup -342 ps (lane_fields[171] to tags.hit[2]) and slew on 9 pins of the copy (and record)
 revb-b3,2026-12-21,0a616d2,signoff,12.6,0.0,4.1,0,0,5469,41157,revision B in the same build folder at 0a616d2 (fraig -C 10000): 32 patch cells; incremental route of 89 nets 0 violations no DRT-1231; SIGNOFF PASS 31 passed; 34 added 1 removed 0 moved 127 nets rerouted; saving exactly 1; own checks pass; macros and supply shapes unchanged
-release-1.0,2026-12-22,0a616d2,signoff,12.0,0.0,4.5,0,0,5464,41124,make signoff then make handoff from a clean checkout at 8 flow threads: 93 min and 11 min; SIGNOFF PASS for enif_tc (30 passed) and enif_tc_revb (31 passed); own checks pass for both; revision A and B databases byte-identical to flow-21 and revb-b3 (SHA-1 of 6_final.odb and 6_final.v); every hand-off check passed
+release-1.0,2026-12-22,0a616d2,signoff,12.0,0.0,4.5,0,0,5464,41124,make signoff then make handoff from a clean checkout at 8 flow threads: 93 min and 11 min; SIGNOFF PASS for enif_tc (30 passed) and enif_tc_revb (31 passed); own checks pass for both; revision A and B databases byte-identical to flow-21 and revb-b3 (SHA-1 of 6_final.odb and 6_final.v); every hand-off check passed; signoff run --release on its build gives SIGNOFF PASS for both

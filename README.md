@@ -21,8 +21,9 @@ The figures below come from the release run: `make signoff` and then `make hando
 clean checkout of commit 0a616d2, with build/ linked to an empty folder, at 8 flow threads.
 `make signoff` built revision A from synthesis to GDS, signed it off, ran the own checks,
 built revision B by its ECO on revision A's routed database, and signed that off, in 93
-minutes; both sign-offs gave SIGNOFF PASS and the target returned 0. Commits after 0a616d2
-change only documents and records.
+minutes; both sign-offs gave SIGNOFF PASS and the target returned 0. `signoff run
+--release` on that build folder, with the release bars, gives SIGNOFF PASS for both as
+well. Commits after 0a616d2 change only documents and records.
 
 The same databases were built once before. A first release run from a clean checkout of
 da5754f signed off revision A (run flow-21) but failed revision B's sign-off (revb-b2:

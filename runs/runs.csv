@@ -47,3 +47,4 @@ flow-21,2026-12-21,da5754f,signoff,12.0,0.0,4.5,0,0,5464,41124,release run: make
 revb-b2,2026-12-21,da5754f,signoff,-342.4,-342.4,4.1,0,0,,41157,revision B in the release run: ABC fraig at 100 backtracks left tags.hit[2] unproven so the patch copied its cone (98 cells); route 0 violations; SIGNOFF FAIL on setup -342 ps (lane_fields[171] to tags.hit[2]) and slew on 9 pins of the copy (and record)
 revb-b3,2026-12-21,0a616d2,signoff,12.6,0.0,4.1,0,0,5469,41157,revision B in the same build folder at 0a616d2 (fraig -C 10000): 32 patch cells; incremental route of 89 nets 0 violations no DRT-1231; SIGNOFF PASS 31 passed; 34 added 1 removed 0 moved 127 nets rerouted; saving exactly 1; own checks pass; macros and supply shapes unchanged
 release-1.0,2026-12-22,0a616d2,signoff,12.0,0.0,4.5,0,0,5464,41124,make signoff then make handoff from a clean checkout at 8 flow threads: 93 min and 11 min; SIGNOFF PASS for enif_tc (30 passed) and enif_tc_revb (31 passed); own checks pass for both; revision A and B databases byte-identical to flow-21 and revb-b3 (SHA-1 of 6_final.odb and 6_final.v); every hand-off check passed; signoff run --release on its build gives SIGNOFF PASS for both
+hold-baseline,2026-12-22,0119a7f+,hold count,,,,,,,,scripts/hold_cells.py --spef on the release-1.0 6_final.odb and 6_final.spef (= flow-21 at 0a616d2): 3120 hold cells all BUFx2_ASAP7_75t_R in 227.4 um2; FAIL against at most 1200 and 114 um2 as expected; scan 1485 ports 1179 SRAM 341 other 115; median FF hold 20.2 18.8 26.3 25.9 ps

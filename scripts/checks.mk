@@ -1,14 +1,23 @@
 # OWN CHECKS
-# Scan shift and the figures are taken on ODB, the final database unless given. NETLIST adds
-# a netlist (.v or .odb) to the reset check beside the RTL.
+# Scan shift, the figures, the hold-repair cells and the floorplan check are taken on ODB, the
+# final database unless given. NETLIST adds a netlist (.v or .odb) to the reset check beside
+# the RTL. Every check runs, and any failure fails the target.
 PYTHON ?= python3
 ODB ?= build/flow/results/asap7/enif_tc/base/6_final.odb
 NETLIST ?=
 MEASURE_FLAGS ?= --clock-tree
+HOLD_CELLS_FLAGS ?=
 
-.PHONY: own-checks scan-shift reset-xcheck measure worst-paths own-checks-revb frozen-check
+.PHONY: own-checks scan-shift reset-xcheck measure hold-cells worst-paths own-checks-revb frozen-check
 
-own-checks: scan-shift reset-xcheck measure
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(ODB) || status=1; \
+	exit $$status
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(ODB)
@@ -22,10 +31,15 @@ endif
 measure:
 	openroad -python -no_splash -exit scripts/measure.py $(MEASURE_FLAGS) $(ODB)
 
+# Hold-repair cells by endpoint class, with the limits of revision A for both revisions.
+# HOLD_CELLS_FLAGS='--spef FILE' adds the median fast-corner hold slack of each class.
+hold-cells:
+	openroad -python -no_splash -exit scripts/hold_cells.py $(HOLD_CELLS_FLAGS) $(ODB)
+
 # REVISION B
-# The same checks on the ECO database, with the four-state reset check on its netlist, the
-# floorplan check, and the comparison of macros and supply shapes with revision A's
-# database. Every check runs, and any failure fails the target.
+# The same checks on the ECO database, with the four-state reset check on its netlist, and the
+# comparison of macros and supply shapes with revision A's database. Every check runs, and any
+# failure fails the target.
 REVB_ODB ?= build/flow/results/asap7/enif_tc/revb/6_final.odb
 REVB_START_ODB ?= build/flow/results/asap7/enif_tc/base/6_final.odb
 
@@ -34,6 +48,7 @@ own-checks-revb:
 	$(PYTHON) scripts/scan_shift.py $(REVB_ODB) --work build/checks/revb/scan_shift || status=1; \
 	$(PYTHON) scripts/reset_xcheck.py --netlist $(REVB_ODB) --work build/checks/revb/reset_xcheck || status=1; \
 	openroad -python -no_splash -exit scripts/measure.py $(MEASURE_FLAGS) $(REVB_ODB) || status=1; \
+	openroad -python -no_splash -exit scripts/hold_cells.py $(HOLD_CELLS_FLAGS) $(REVB_ODB) || status=1; \
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(REVB_ODB) || status=1; \
 	$(MAKE) --no-print-directory frozen-check || status=1; \
 	exit $$status

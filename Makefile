@@ -80,6 +80,7 @@ include scripts/checks.mk
 # which is never rebuilt here. Revision B's folder comes from its ECO stage (REVB_RESULTS).
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
+# SS comes first, since its session writes the one SPEF that every corner reads.
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_CORES ?= 2
 REVA_RESULTS ?= $(FLOW_RESULTS)
@@ -95,7 +96,7 @@ handoff-a:
 handoff-b:
 	$(call handoff_views,b,$(REVB_RESULTS))
 
-# Per corner: extraction and the mean clock arrival, the SDCs by mode, then the timing model.
+# Per corner: the mean clock arrival on the one extraction, the SDCs by mode, then the timing model.
 # The checks read each SDC and the model in a fresh session once the netlist exists.
 handoff_run = $(ORFS) run WORK_HOME=$(CURDIR)/$(HANDOFF_WORK)/$(1) NUM_CORES=$(HANDOFF_CORES) \
   ENIF_WORK=$(CURDIR)/$(HANDOFF_WORK)/$(1) ENIF_VIEWS=$(CURDIR)/$(HANDOFF)/$(1)

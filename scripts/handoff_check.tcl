@@ -45,7 +45,7 @@ if {$mode eq "model"} {
 } else {
   read_verilog $views/enif_tc.v
   link_design enif_tc
-  read_spef $views/enif_tc_$corner.spef
+  read_spef $views/enif_tc.spef
   set sdc $views/enif_tc_${mode}_$corner.sdc
 }
 

@@ -9,7 +9,7 @@ foreach file [concat $::env($library_list) $::env(ADDITIONAL_LIBS)] {
   read_liberty $file
 }
 read_db $::env(ENIF_DB)
-set spef $views/enif_tc_$corner.spef
+set spef $views/enif_tc.spef
 
 source [file join [file dirname [info script]] handoff_slacks.tcl]
 
@@ -31,12 +31,14 @@ proc write_text {file text} {
 
 if {$::env(ENIF_HANDOFF_STEP) eq "extract"} {
   # PARASITICS
-  # The platform's layer and via resistances and its one set of extraction rules, as in the
-  # sign-off extraction, so SS, FF and TT get the same parasitics.
-  source $::env(SET_RC_TCL)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  # The kit has one set of extraction rules, so SS, FF and TT share one SPEF. The first corner
+  # writes it with the platform's via resistances, as the sign-off extraction does.
+  if {$corner eq "SS"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   read_spef $spef
 
   # MEAN CLOCK ARRIVAL

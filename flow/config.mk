@@ -48,6 +48,10 @@ export PDN_TCL = $(ENIF_SCRIPTS)/pdn.tcl
 # Names of the flops that stay off the scan chains (synchronizer and reset synchronizer stages).
 export SCAN_EXCLUDE = *sync*stage*
 
+# WIRE ESTIMATES
+# Layer values fitted to the sign-off extraction (run rc-01).
+export LAYER_PARASITICS_FILE = $(ENIF_SCRIPTS)/set_rc.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 # repair_design met Liberty's 320 ps on estimated and global-route wires, and the extracted
@@ -73,4 +77,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT clock buffers take about 30 ps off the insertion delay (390 to 360 ps at the slow
 # corner) for some 700 SLVT cells, well inside the 35% share.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 10
+# rc-01 found the placement estimate of hold slack at FF within 7 ps of the extraction at 95%
+# of the endpoints under 40 ps (median error 0), and the ECO stage repairs the rest on the
+# extraction with its own 4 ps margin.
+export HOLD_SLACK_MARGIN = 7

@@ -20,7 +20,7 @@ foreach line [split $sdc_messages "\n"] {
 # In shift mode scan_en holds every clock gate open, and OpenSTA then passes no clock edge
 # through the gate, so 2,300 endpoints behind the gates look unconstrained. Shift is judged
 # here for matching only. signoff's early run, which times through the gates, judges it whole.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 if {$::env(ENIF_MODE) ne "shift"} {
   foreach error [sta::check_timing_cmd 0 0 0 1 1 1 0] {

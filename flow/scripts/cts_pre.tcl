@@ -1,8 +1,3 @@
-# CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um, but the trunk from the southwest corner
-# runs on M5, which has about 19.
-set_wire_rc -clock -layer M5
-
 # BANK CLOCK PINS
 # The tree builder would give the banks a macro tree of their own, clocked well ahead of the
 # flops. Their clock pins leave the net here and join the register tree once it is built.

@@ -9,7 +9,7 @@ foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $file
 }
 read_db $::env(ENIF_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(ENIF_ROOT)/flow/enif_tc_flow.sdc
 set_propagated_clock [all_clocks]

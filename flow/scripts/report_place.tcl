@@ -9,8 +9,7 @@ if {[llength [get_cells clkbuf_*]]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(ENIF_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(ENIF_SPEF)]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ENIF_SPEF)

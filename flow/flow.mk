@@ -10,9 +10,19 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 # no scan twin, and without it Yosys maps every flop to DFFHQNx1.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# From the clock tree on, hold repair may take the RVT delay cells (HB1xp67 to HB4xp67), the
+# only cells freed from the xp group. At FF, HB4xp67 gives about 41 ps for 0.102 um2, and the
+# resizer's BUFx2 gives 15 ps for 0.073. Hold repair picks its cell among the least leaky
+# flavour and other repairs among the second, so the L and SL delay cells stay barred.
+FLOW_DONT_USE_XP := A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* HB*xp*_ASAP7_75t_L HB*xp*_ASAP7_75t_SL
+FLOW_DONT_USE_LATE := *x1p*_ASAP7* $(FLOW_DONT_USE_XP) SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_COMMON = $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
-  VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  VERILOG_FILES="$(abspath $(FLOW_RTL))"
+ORFS = $(ORFS_COMMON) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_LATE = $(ORFS_COMMON) DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/enif_tc/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
@@ -29,16 +39,17 @@ CTS_CLOCK_SLEW_PS ?= 45
 flow_hash = $(shell (echo $(1); cat $(2) /dev/null) | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/enif_tc_flow.sdc constraints/enif_tc_common.sdc
-FLOORPLAN_INPUTS = flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/macro_place.tcl \
+FLOORPLAN_INPUTS = flow/scripts/set_rc.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/macro_place.tcl \
   flow/scripts/blockages.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/supply.tcl
-CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_slew_tt.tcl
+CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_slew_tt.tcl \
+  flow/scripts/scan_reorder.tcl
 ECO_INPUTS = $(sort $(wildcard flow/scripts/eco_*.tcl)) constraints/enif_tc_func.sdc constraints/enif_tc_common.sdc
 
 SYNTH_HASH := $(call flow_hash,$(FLOW_VARIANT) $(FLOW_DONT_USE) $(FLOW_RTL),$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(call flow_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
 PLACE_HASH := $(call flow_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
-CTS_HASH := $(call flow_hash,$(PLACE_HASH) $(CTS_CLOCK_SLEW_PS),$(CTS_INPUTS))
+CTS_HASH := $(call flow_hash,$(PLACE_HASH) $(CTS_CLOCK_SLEW_PS) $(FLOW_DONT_USE_LATE),$(CTS_INPUTS))
 ROUTE_HASH := $(call flow_hash,$(CTS_HASH) route,)
 ECO_HASH := $(call flow_hash,$(ROUTE_HASH),$(ECO_INPUTS))
 FILL_HASH := $(call flow_hash,$(ECO_HASH),flow/scripts/fill_pre.tcl)
@@ -79,8 +90,8 @@ gds: $(FLOW_STAMPS)/gds-$(FINAL_HASH)
 $(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/place-$(PLACE_HASH)
 	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* \
 	  $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
-	$(ORFS) do-cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_slew_tt.tcl RUN_LOG_NAME_STEM=4_cts_slew_tt \
+	$(ORFS_LATE) do-cts
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_slew_tt.tcl RUN_LOG_NAME_STEM=4_cts_slew_tt \
 	  ENIF_DB=$(CURDIR)/$(FLOW_RESULTS)/4_cts.odb ENIF_CLOCK_SLEW_PS=$(CTS_CLOCK_SLEW_PS)
 	touch $@
 
@@ -89,7 +100,7 @@ $(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/place-$(PLACE_HASH)
 $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
 	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* \
 	  $(FLOW_STAMPS)/gds-*
-	$(ORFS) do-5_1_grt do-5_2_route
+	$(ORFS_LATE) do-5_1_grt do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_pre_eco.odb
 	touch $@
 
@@ -97,25 +108,25 @@ $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
 # and the incremental route of the touched nets, from 5_2_pre_eco.odb to 5_2_route.odb.
 $(FLOW_STAMPS)/eco-$(ECO_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
 	touch $@
 
 # Fill cells on the repaired database.
 $(FLOW_STAMPS)/fill-$(FILL_HASH): | $(FLOW_STAMPS)/eco-$(ECO_HASH)
 	rm -f $(FLOW_STAMPS)/fill-* $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # 6_final.odb, its DEF, netlist and SPEF, and the final timing report.
 $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/fill-$(FILL_HASH)
 	rm -f $(FLOW_STAMPS)/final-* $(FLOW_STAMPS)/gds-*
-	$(ORFS) do-final
+	$(ORFS_LATE) do-final
 	touch $@
 
 $(FLOW_STAMPS)/gds-$(FINAL_HASH): | $(FLOW_STAMPS)/final-$(FINAL_HASH)
 	rm -f $(FLOW_STAMPS)/gds-*
-	$(ORFS) do-gds
+	$(ORFS_LATE) do-gds
 	touch $@
 
 # LAYOUT PICTURE

@@ -21,16 +21,17 @@ REVB_SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.m
 # database serves, and incremental is the default (revb-08 on flow-20).
 REVB_ROUTE ?= incremental
 
+# The ECO repairs with the cells that revision A's later stages may use.
 ORFS_REVB = $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=$(REVB_VARIANT) NUM_CORES=$(FLOW_CORES) \
-  VERILOG_FILES="$$(echo $(CURDIR)/$(REVB_RTL)/*.sv)" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  VERILOG_FILES="$$(echo $(CURDIR)/$(REVB_RTL)/*.sv)" DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 
 # STAGE INPUTS
 REVB_SYNTH_INPUTS = $(wildcard eco/*) $(SYNTH_INPUTS)
 REVB_ECO_INPUTS = flow/scripts/revb_netlist.py flow/scripts/revb_patch.py flow/scripts/revb_netlist.tcl \
   flow/scripts/eco_common.tcl flow/scripts/revb_eco.tcl
 REVB_SYNTH_HASH := $(call flow_hash,$(REVB_VARIANT) $(REVB_RTL) $(FLOW_DONT_USE),$(REVB_SYNTH_INPUTS))
-REVB_ECO_HASH := $(call flow_hash,$(REVB_SYNTH_HASH) $(FINAL_HASH) $(REVB_ROUTE),$(REVB_ECO_INPUTS))
+REVB_ECO_HASH := $(call flow_hash,$(REVB_SYNTH_HASH) $(FINAL_HASH) $(REVB_ROUTE) $(FLOW_DONT_USE_LATE),$(REVB_ECO_INPUTS))
 
 .PHONY: revb-synth revb-eco revb-gds signoff-revb own-checks-revb
 

@@ -276,6 +276,8 @@ proc ungated_root {net source} {
   return 0
 }
 
+set bank_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set banks 0
 foreach entry $::bank_clocks {
   lassign $entry inst source_net
   set pin [$inst findITerm clk]
@@ -303,8 +305,21 @@ foreach entry $::bank_clocks {
   if {$best eq ""} {
     utl::error FLW 50 "No ungated register leaf for [$inst getName]"
   }
-  $pin connect $best
-  utl::info FLW 52 "[$inst getName] clock on [$best getName], [ord::dbu_to_microns $best_distance] um away"
+
+  # The bank gets a buffer of its own beside that leaf's buffer, fed from the same input, so
+  # it clocks a leaf's load earlier. On the leaf (release 1.0) the bank clocked 10 to 20 ps
+  # after the mean register at FF, which its 50 ps input hold paid for in hold buffers.
+  # Straight on the upper net the bank pin saw up to 164 ps of slew at TT, and a buffer two
+  # levels up stood up to 55 um from the pin (cts-09).
+  set leaf_driver [driver_of $best]
+  set feed [[$leaf_driver findITerm A] getNet]
+  set name "clock_bank_$banks"
+  incr banks
+  lassign [new_clock_buffer $bank_master $name $feed] buffer bank_net
+  $pin connect $bank_net
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 52 "[$inst getName] clock from $name on [$feed getName], beside [$leaf_driver getName]"
 }
 
 # GATED BRANCHES
@@ -368,6 +383,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
 }
 global_connect
 detailed_placement
+source $::env(ENIF_SCRIPTS)/scan_reorder.tcl
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.

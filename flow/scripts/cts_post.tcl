@@ -306,20 +306,24 @@ foreach entry $::bank_clocks {
     utl::error FLW 50 "No ungated register leaf for [$inst getName]"
   }
 
-  # The bank gets a buffer of its own beside that leaf's buffer, fed from the same input, so
-  # it clocks a leaf's load earlier. On the leaf (release 1.0) the bank clocked 10 to 20 ps
-  # after the mean register at FF, which its 50 ps input hold paid for in hold buffers.
-  # Straight on the upper net the bank pin saw up to 164 ps of slew at TT, and a buffer two
-  # levels up stood up to 55 um from the pin (cts-09).
-  set leaf_driver [driver_of $best]
-  set feed [[$leaf_driver findITerm A] getNet]
+  # The bank gets a buffer of its own at its clock pin, fed from the net two buffers above
+  # that leaf. On the leaf (release 1.0) the bank clocked 10 to 20 ps after the mean register
+  # at FF, and its 50 ps input hold cost a hold cell on most write-data paths. Straight on
+  # the upper net the pin saw up to 164 ps of slew at TT, a buffer beside the leaf's own
+  # clocked no earlier than the leaf, and one at the upper buffer stood up to 55 um from
+  # the pin (cts-09).
+  set branch [driver_of [[[driver_of $best] findITerm A] getNet]]
+  set feed [[$branch findITerm A] getNet]
+  if {![ungated_root $feed $source_net]} {
+    utl::error FLW 59 "[$inst getName] has no ungated clock net two buffers above [$best getName]"
+  }
   set name "clock_bank_$banks"
   incr banks
   lassign [new_clock_buffer $bank_master $name $feed] buffer bank_net
   $pin connect $bank_net
-  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 52 "[$inst getName] clock from $name on [$feed getName], beside [$leaf_driver getName]"
+  utl::info FLW 52 "[$inst getName] clock from $name on [$feed getName], above [$best getName]"
 }
 
 # GATED BRANCHES

@@ -48,3 +48,10 @@ revb-b2,2026-12-21,da5754f,signoff,-342.4,-342.4,4.1,0,0,,41157,revision B in th
 revb-b3,2026-12-21,0a616d2,signoff,12.6,0.0,4.1,0,0,5469,41157,revision B in the same build folder at 0a616d2 (fraig -C 10000): 32 patch cells; incremental route of 89 nets 0 violations no DRT-1231; SIGNOFF PASS 31 passed; 34 added 1 removed 0 moved 127 nets rerouted; saving exactly 1; own checks pass; macros and supply shapes unchanged
 release-1.0,2026-12-22,0a616d2,signoff,12.0,0.0,4.5,0,0,5464,41124,make signoff then make handoff from a clean checkout at 8 flow threads: 93 min and 11 min; SIGNOFF PASS for enif_tc (30 passed) and enif_tc_revb (31 passed); own checks pass for both; revision A and B databases byte-identical to flow-21 and revb-b3 (SHA-1 of 6_final.odb and 6_final.v); every hand-off check passed; signoff run --release on its build gives SIGNOFF PASS for both
 hold-baseline,2026-12-22,0119a7f+,hold count,,,,,,,,scripts/hold_cells.py --spef on the release-1.0 6_final.odb and 6_final.spef (= flow-21 at 0a616d2): 3120 hold cells all BUFx2_ASAP7_75t_R in 227.4 um2; FAIL against at most 1200 and 114 um2 as expected; scan 1485 ports 1179 SRAM 341 other 115; median FF hold 20.2 18.8 26.3 25.9 ps
+rc-01,2026-12-22,0119a7f+,wire estimates,,,,,,,,rc_compare.tcl on flow-21's routed 5_2_pre_eco.odb and its SPEF: layer R and C fitted per net (M2 R 0.66 of the platform's; half of a signal net's resistance is vias); placement estimate of FF hold within -5.0 to +5.9 ps of the extraction (p5 to p95) at 8166 endpoints under 40 ps; HOLD_SLACK_MARGIN 10 to 7 ps; fitted signal value not taken (setup estimate 24 ps pessimistic)
+cts-08,2026-12-22,0119a7f+,cts,2.8,,6.6,,,,,scan chains re-ordered after the tree on flow-21's placement (export of 0119a7f plus scan_reorder.tcl); 5102 links within a leaf against 1919; 80 buffers removed and 66 slew buffers added; hold buffers on scan links 1389 to 177 (BUFx2); scan shift passes through 16 chains
+cts-09a,2026-12-22,6d9058a+,cts stopped,,,,,,,,bank clock pins straight on the net above their leaf with HB delay cells and cts-08; TT clock-pin estimate 54.0 to 163.7 ps on 6 bank pins (limit 45); stopped
+cts-09b,2026-12-22,6d9058a+,cts stopped,4.8,,10.0,,,,,BUFx12 bank buffers fed two levels up at the upper buffer; bank FF arrival 158.1 to 185.9 ps against register mean 170.2; up to 55 um from the pin; TT 97.7 ps; 883 HB4xp67 at the tree stage
+cts-09c,2026-12-22,6d9058a+,cts stopped,,,,,,,,BUFx4 bank buffers beside the leaf buffer; TT clock-pin estimate 48.7 and 54.6 ps on bank 0; stopped
+cts-09d,2026-12-22,6d9058a+,global route,3.9,0.0,7.1,0,,,,BUFx12 bank buffers beside the leaf buffer; wire values from set_rc.tcl; HOLD_SLACK_MARGIN 7; bank FF arrival 176.9 to 190.1 ps against mean 169.8; 1252 hold cells (HB4xp67) in 127.7 um2 at global route: SRAM 151 other 434 ports 497 scan 170
+cts-09e,2026-12-22,6d9058a+,global route,0.7,0.0,7.0,0,,,,BUFx12 bank buffer at the bank clock pin fed two levels up; HB1xp67 as the only delay cell; bank FF arrival 151.8 to 159.1 ps against mean 167.2; 1112 hold cells (HB1xp67) in 64.9 um2 at global route: SRAM 3 other 154 ports 847 scan 108; into the flow with all four HB cells (0925bc8)

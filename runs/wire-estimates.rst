@@ -72,7 +72,8 @@ register clock pin. The ways are:
 
 - flow: setRC.tcl with the clock on M5, as the clock-tree stage estimates,
 - fitted: the fitted layer values and both fitted single values,
-- set_rc.tcl: flow/scripts/set_rc.tcl (fitted layers and signal value, clock on M5),
+- set_rc.tcl: the first draft of flow/scripts/set_rc.tcl (fitted layers and signal value,
+  clock on M5), called project in the tool's table,
 - extracted: the SPEF.
 
 The table gives the estimate less the extraction. For hold it covers the 8,166 endpoints
@@ -117,6 +118,13 @@ extraction at SS (-12.0 ps against 12.1 ps), where the platform's values are 7 p
 pessimistic. Wired into the flow it would make the placement and clock-tree repairs work
 harder on setup. The per-layer values serve the global-route estimates, which count vias.
 That stage was not measured here.
+
+The flow therefore takes set_rc.tcl with the fitted layer values and the clock on M5 at its
+fitted values, and keeps the platform's single signal value (32.3 ohm and 0.173 fF per um).
+Its placement estimate is then the flow row above, with clock wires about 5% lower in
+capacitance. ORFS reads a project's wire values from LAYER_PARASITICS_FILE, not SET_RC_TCL:
+a clock-tree run during cts-09 that set SET_RC_TCL instead estimated its clock wires at
+the platform's 51 ohm per um, and its tree and hold count moved with it.
 
 Hold margin at the clock tree
 -----------------------------

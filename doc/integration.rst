@@ -65,9 +65,9 @@ ring input                   ring_in\_*      2.0 ns       BUFx4    4 fF
 ring output                  ring_out\_*     2.0 ns       BUFx4    4 fF
 ===========================  ==============  ===========  =======  ==========
 
-The minimum delay on all ports is 0, so input registers that are clocked after the
-mean arrival need hold buffers at their pins (about 1,600 in the first clock trees).
-A neighbour that guarantees a minimum delay would save most of them. Each input is
+The minimum delay on all ports is 0, so an input register needs its port buffer and
+in most cases one delay cell (HB4xp67) ahead of its D pin to meet hold at FF. A
+neighbour that guarantees a minimum delay of about 40 ps would save most of them. Each input is
 registered behind buffers and each output comes from a flop, with two exceptions that
 the neighbours should know.
 
@@ -225,18 +225,19 @@ view                   files                     how it is made
 GDS                    enif_tc.gds               copy of the flow's merged 6_final.gds
 LEF                    enif_tc.lef               write_abstract_lef -bloat_occupied_layers
 netlist                enif_tc.v                 write_verilog, physical-only cells left out
-parasitics             enif_tc_{SS,FF,TT}.spef   extract_parasitics, one session a corner
+parasitics             enif_tc.spef              extract_parasitics, once, for every corner
 timing model           enif_tc_{SS,FF,TT}.lib    write_timing_model, one session a corner
 constraints            enif_tc_{func,shift}_     scripts/handoff_sdc.tcl from the mode's SDC
                        {SS,FF,TT}.sdc
 =====================  ========================  ============================================
 
-Parasitics are extracted as the sign-off extracts them: the platform's layer and via
-resistances and its rule file, which for ASAP7 holds one set of rules. The three SPEF
-files therefore carry the same parasitics.
+Parasitics are extracted as the sign-off extracts them, with the platform's via resistances
+and its rule file. The kit gives one RC corner, so there is one SPEF, and the SS, FF and
+TT timing is that one set of parasitics with each corner's cell libraries. Release 1.0
+shipped three SPEF files, which were the same extraction written three times.
 
 Each Liberty model is written in a session with only its corner's cell libraries, the
-corner's SPEF and the func constraints loaded. With several corners loaded, the fast view
+SPEF and the func constraints loaded. With several corners loaded, the fast view
 would take the slow clock-to-output and hide hold misses at the top level. The constraints
 for the model have no set_driving_cell, because write_timing_model counts the clock port's
 driver into every arc. The model holds no derate and no clock uncertainty, so the top level

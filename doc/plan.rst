@@ -292,6 +292,15 @@ chain ends on a synchronizer. The RTL declares scan_en, scan_in and scan_out and
 ties scan_out low. The chains are inserted after floorplan and global placement, and
 the sign-off configuration lists them as inserted.
 
+Each clk chain takes the flops of one strip from west to east, so its members are
+fixed at global placement. Their order is set again once the clock tree is built
+(flow/scripts/scan_reorder.tcl). A chain starts at the flop nearest its scan_in port,
+stays on one clock leaf, nearest flop first, and then moves to the leaf whose mean
+arrival is nearest, taking one clocked no later where two are equal. A link between
+two flops of one leaf has no skew to cover, so it needs no hold cell. On release 1.0's
+placement 5,102 of the 5,886 links stay within a leaf, against 1,919 in the order
+by location (runs/scan-order.rst).
+
 
 Timing budgets
 ==============
@@ -517,9 +526,14 @@ after CTS (flow/scripts/cts_post.tcl).
   of its own at its place, fed beside the driver where the driver also clocks near
   registers, so that it keeps their depth (runs/clock-slew-tt.rst).
 - Bank clock pins. The builder would give the banks a tree of their own, clocked well
-  ahead of the flops. Their clock pins are taken off the net for CTS, and each bank
-  then joins the nearest leaf that is not behind a clock gate, because a gated leaf
-  would stop the bank whenever its stage holds.
+  ahead of the flops. Their clock pins are taken off the net for CTS. Each bank then
+  finds the nearest leaf that is not behind a clock gate, because a gated leaf would
+  stop the bank whenever its stage holds, and takes a BUFx12 of its own at its clock
+  pin, fed from the net two buffers above that leaf. The bank then clocks about 10 ps
+  ahead of the mean register at FF, which its 50 ps input hold needs, where on the leaf
+  it clocked up to 20 ps after it (runs/cts-09.rst). Its read path starts earlier by
+  the same amount, and the issue loop into its enables and words loses it from a
+  large margin.
 - Gated branches. Each gated branch is brought to within 15 ps of the mean arrival of
   the ungated registers by delay buffers ahead of its gate.
 
@@ -544,6 +558,35 @@ shift mode, clk and ring_clk              100 MHz
 The insertion delay matches the address unit and the filter, which clock their side
 of the request and texel ports at the same delay. The ring_clk tree is small and
 stays in the west column.
+
+Hold repair
+-----------
+
+Hold is repaired after the clock tree, at global route and in the ECO stage on the
+extracted wires. The first two work on estimates with a 7 ps margin. On release 1.0's
+routed database the placement estimate of FF hold slack in func mode was optimistic by
+at most 5.9 ps at 95% of the endpoints under 40 ps (runs/wire-estimates.rst). The
+global-route estimate was not compared. The ECO stage holds a 4 ps margin on the
+extraction. From the clock tree on, repair may use the RVT delay cells HB1xp67 to
+HB4xp67. It takes HB4xp67, which gives the most delay per area (41 ps at FF in 0.102
+um2) and the fewest cells, and at that size the 114 um2 limit allows 1,117 of them.
+Hold repair picks its cell from the least leaky flavour and the other repairs buffer
+with the second, so the L and SL delay cells stay barred. At SS the same cell takes
+80 to 104 ps, so a hold cell on a path with less setup slack than that would move
+the miss to setup at SS.
+
+The port delays stay at 0 ps from the mean clock arrival, since the neighbours' fast
+corner launch and capture times are not given. A port register therefore needs the
+port buffer and one delay cell on most input paths. Hold-repair cells are counted by
+scripts/hold_cells.py in the own checks of both revisions.
+
+================================================  ===============
+target                                            value
+================================================  ===============
+hold-repair cells, revision A                     at most 1,200
+their area                                        at most 114 um2
+hold slack at FF, both revisions                  at least +4 ps
+================================================  ===============
 
 
 Power grid

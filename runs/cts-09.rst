@@ -77,8 +77,9 @@ Hold repair takes one cell, the buffer with the most hold delay per area among t
 use. With HB1xp67 to HB4xp67 free it takes HB4xp67 (41 ps at FF for 0.102 um2), and with
 only HB1xp67 free it takes HB1xp67 (17 ps for 0.058 um2). The port endpoints of 09e needed
 1.76 HB1xp67 each (847 cells for 480 endpoints), where 09d gave them one HB4xp67 each (497
-cells for 508 endpoints). The count of 1,200 binds before the area of 114 um2, so the flow
-frees all four delay cells and repair takes HB4xp67.
+cells for 508 endpoints). HB4xp67 gives the fewest cells, and the area limit of 114 um2
+allows 1,117 of them, below the count of 1,200, so the flow frees all four delay cells and
+repair takes HB4xp67.
 
 Not checked
 -----------

@@ -174,3 +174,145 @@ Not measured
   with set_rc.tcl. The buffer count that a 7 ps margin gives is not known.
 - The clock value was not fitted on delay. Why the estimated port net and trunk are late by
   up to 7 ps per net was not traced further.
+
+
+rc-02: global route and the adopted values on the new flow
+==========================================================
+
+The flow repairs hold with a 7 ps margin twice before the ECO stage, after the clock tree on
+the placement estimate and at global route on the global-route estimate. rc-01 measured the
+placement estimate alone, with a draft of set_rc.tcl. We measured both estimates as the flow
+now makes them against the extraction, on the routed database of flow-22, the flow run at
+commit 0925bc8 (set_rc.tcl as LAYER_PARASITICS_FILE, HOLD_SLACK_MARGIN 7, HB delay cells),
+and again on flow-21. The files were copied into the work folder before they were read.
+
+Global-route estimate
+---------------------
+
+Two ways were added to the time step. The grt way reads 5_1_grt.odb, sources set_rc.tcl and
+calls ``estimate_parasitics -global_routing``. The grt-platform way does the same with the
+platform's setRC.tcl, which is what flow-21's global-route stage used. The adopted way is the
+placement estimate with set_rc.tcl as it is now, on 5_2_pre_eco.odb.
+
+The global-route stage stores its guides in the database, and the estimate reads them after
+``read_db``, so global_route was not run again in the session. The step found guides on 39,732
+nets of the new run and 42,186 of flow-21, as many nets as each SPEF holds. In a separate
+session that read the stage's own 5_1_grt.sdc, the estimate gave a worst FF hold slack of
+7.04 ps on the new run, where the stage's repair stops at its 7 ps margin. The step counts
+the guides and stops without them. Run once with flow-21's 4_cts.odb in place of 5_1_grt.odb
+it printed::
+
+  [ERROR FLW-0090] rc_compare: .../bad/5_1_grt.odb holds route guides for 0 nets
+
+5_2_pre_eco.odb is the detailed-routed copy of 5_1_grt.odb, so cells and placement are the
+same and only the wires differ. The compare step matches endpoints and clock pins by name and
+found every one of them in each way.
+
+Results
+-------
+
+The table gives the estimate less the extraction, as in rc-01. For hold it covers the
+endpoints whose extracted hold slack is below 40 ps (7,576 on the new run with a median of
+20.1 ps, 8,166 on flow-21 with 19.8 ps), and a positive figure means that the estimate is
+optimistic. Highest is the most optimistic endpoint, and the next column counts the endpoints
+more optimistic than the 7 ps margin. For the clock it covers all 5,930 register clock pins,
+and a positive figure means that the estimate is late.
+
+=====================================  =====  ======  =====  ======  =======  =====  ======  =======
+estimate less extraction (ps)          p5     median  p95    lowest  highest  > 7    setup   hold
+                                                                                     WNS SS  WNS FF
+=====================================  =====  ======  =====  ======  =======  =====  ======  =======
+flow-22, hold, adopted                 -2.9   0.1     4.6    -17.9   36.5     168    6.2     7.0
+flow-22, hold, grt                     -1.4   0.7     4.5    -9.8    25.1     159    2.4     7.0
+flow-22, hold, grt-platform            -1.7   0.6     4.2    -10.3   29.3     135    -12.0   6.2
+flow-22, clock arrival, adopted        2.1    8.9     12.3   -0.0    16.2
+flow-22, clock arrival, grt            4.3    14.4    16.8   2.9     18.7
+flow-22, clock arrival, grt-platform   5.3    15.1    17.6   3.9     19.6
+flow-22, extraction                                                                  16.4    2.1
+flow-21, hold, adopted                 -5.3   -0.0    6.0    -20.0   30.0     309    3.8     8.5
+flow-21, hold, grt                     -2.8   0.6     4.6    -22.7   18.1     146    21.7    9.5
+flow-21, hold, grt-platform            -3.4   0.4     4.2    -21.8   16.4     123    8.8     8.8
+flow-21, clock arrival, adopted        3.2    7.7     12.1   -4.8    13.6
+flow-21, clock arrival, grt            5.3    13.3    15.9   1.4     17.3
+flow-21, clock arrival, grt-platform   6.5    14.4    17.4   1.2     18.9
+flow-21, extraction                                                                  12.1    3.7
+=====================================  =====  ======  =====  ======  =======  =====  ======  =======
+
+The compare step printed for the new run::
+
+  estimate less extraction      count       p5   median      p95   lowest  highest
+  adopted hold                   7576     -2.9      0.1      4.6    -17.9     36.5
+  adopted clock arrival          5930      2.1      8.9     12.3     -0.0     16.2
+  grt hold                       7576     -1.4      0.7      4.5     -9.8     25.1
+  grt clock arrival              5930      4.3     14.4     16.8      2.9     18.7
+  grt-platform hold              7576     -1.7      0.6      4.2    -10.3     29.3
+  grt-platform clock arrival     5930      5.3     15.1     17.6      3.9     19.6
+  adopted hold more optimistic than the 7 ps margin: 168 of 7576
+  grt hold more optimistic than the 7 ps margin: 159 of 7576
+  grt-platform hold more optimistic than the 7 ps margin: 135 of 7576
+  adopted worst: setup_slow 6.2 hold_fast 7.0
+  grt worst: setup_slow 2.4 hold_fast 7.0
+  grt-platform worst: setup_slow -12.0 hold_fast 6.2
+  extracted worst: setup_slow 16.4 hold_fast 2.1
+
+The flow way of rc-01, run again on flow-21 with the extended script, gave rc-01's figures.
+Its hold, clock and worst files and those of the extraction are byte for byte rc-01's.
+
+The global-route estimate of FF hold is within 4.5 ps of the extraction at the 95th
+percentile of the endpoints that matter, on both databases, and its median error is 0.7 ps or
+less. Its spread is narrower than the placement estimate's, and its most optimistic endpoint
+is 25.1 ps against 36.5 ps on the new run. With the 7 ps margin at global route, 159 of the
+7,576 endpoints (2.1%) are more optimistic than the margin. The adopted placement estimate
+reaches 4.6 ps at the 95th percentile on the new run and 6.0 ps on flow-21, where it is within
+0.3 ps of rc-01's flow row, because set_rc.tcl keeps the platform's signal value and changes
+only the clock's M5 values for that estimate.
+
+The extracted hold slack of these endpoints has a median of 20.1 ps on the new run, close to
+flow-21's 19.8 ps. As in rc-01, that surplus does not come from the wire estimates. Both estimates
+are unbiased to within 1 ps at the median, and a 5 ps margin would still cover their 95th
+percentiles on the new run, with 343 (adopted) and 311 (grt) endpoints above it (counted
+from the same files).
+
+set_rc.tcl's layer values do not bring the global-route estimate of hold closer than the
+platform's (p95 4.5 ps against 4.2 ps, 159 against 135 endpoints above 7 ps). The platform's
+layer values are a correlation of ORFS's global-route estimates with OpenRCX over four
+designs. rc-01 fitted set_rc.tcl's on detailed-routed wires with the cut resistances taken
+off, so they do not include what the guides leave out, such as detours and pin-access vias.
+We did not measure that part. The setup WNS at SS moves by 14 ps on the new run (2.4 ps with
+set_rc.tcl and -12.0 ps with the platform's, against 16.4 ps extracted) and by 13 ps on
+flow-21 (21.7 and 8.8 ps against 12.1 ps). On the new run both global-route estimates put
+their worst setup endpoint at stage_f.g_register[1].lane_fields[190], which has 16.7 ps on
+the extraction. The grt way's setup error is pessimistic on the new run and optimistic on
+flow-21, and each figure rests on a few endpoints, so we read no bias from it.
+
+The global-route estimate puts the clock arrivals 14.4 ps late at the median, later than the
+placement estimate (8.9 ps). Launch and capture share most of it, as rc-01 found.
+
+Commands
+--------
+
+From the repository, with 2 threads, on each work folder (5_1_grt.odb, 5_2_pre_eco.odb and
+5_2_pre_eco.spef copied in)::
+
+  make -C /opt/orfs/flow --no-print-directory run DESIGN_CONFIG=$PWD/flow/config.mk \
+    WORK_HOME=/var/cache/enif_tc/grt_est/rel12/work NUM_CORES=2 RUN_SCRIPT=$PWD/flow/scripts/rc_compare.tcl \
+    RUN_LOG_NAME_STEM=rc_time_grt ENIF_RC_STEP=time ENIF_RC_WAY=grt ENIF_RC_WORK=/var/cache/enif_tc/grt_est/rel12
+  # the same with ENIF_RC_WAY=extracted, adopted and grt-platform (and flow on flow-21)
+  # then ENIF_RC_STEP=compare ENIF_RC_WAYS="adopted grt grt-platform"
+
+Each time step takes about 40 s. The worst setup endpoints were listed in separate sessions
+that sourced the time step and then ran ``report_checks``.
+
+Not measured
+------------
+
+- The hold figures are at FF in func mode only, as in rc-01. Setup was compared by its WNS
+  alone, not endpoint by endpoint.
+- Both estimates are compared on the final placement of each run. The clock-tree repair saw
+  4_cts.odb, before the global-route repair and its moves.
+- global_route was not run again in the session, so whether it reproduces the stage's
+  guides was not checked. The estimate read the stored guides.
+- No flow stage was run with another margin, so the hold cell count that a 5 ps margin gives
+  is not known.
+- The new run's ECO stage was still running. Its figures come from the 5_2_pre_eco.spef that
+  the ECO stage's extraction session wrote.

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# ENIF_RC_WORK holds 5_2_pre_eco.odb, its 5_2_pre_eco.spef and the files that the steps write.
+# ENIF_RC_WORK holds 5_2_pre_eco.odb, its 5_2_pre_eco.spef, the global-routed 5_1_grt.odb of
+# the same run and the files that the steps write.
 set work $::env(ENIF_RC_WORK)
 set step $::env(ENIF_RC_STEP)
 set layers {M1 M2 M3 M4 M5 M6 M7}
@@ -340,12 +341,22 @@ if {$step eq "fit"} {
 
 # TIME
 # Func mode at both corners as the ECO stage reads it, with the parasitics of ENIF_RC_WAY:
-# flow (setRC.tcl and the clock on M5, as the clock-tree stage estimates), fitted
-# (rc_fit.tcl after setRC.tcl), project (set_rc.tcl) or extracted (the SPEF).
+# flow (setRC.tcl and the clock on M5, the clock-tree estimate before set_rc.tcl), fitted
+# (rc_fit.tcl after setRC.tcl), adopted (set_rc.tcl as the flow reads it), grt (the
+# global-route estimate on 5_1_grt.odb with set_rc.tcl, as the global-route repair sees it),
+# grt-platform (the same with setRC.tcl alone) or extracted (the SPEF). Project is rc-01's
+# name for set_rc.tcl and now reads the same file.
 if {$step eq "time"} {
   set way $::env(ENIF_RC_WAY)
+  set database $work/5_2_pre_eco.odb
+  if {$way in {grt grt-platform}} {
+    set database $work/5_1_grt.odb
+  }
+  if {![file exists $database]} {
+    fail "$database is missing"
+  }
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $work/5_2_pre_eco.odb
+  read_db $database
   set_thread_count $::env(NUM_CORES)
   source $::env(PLATFORM_DIR)/setRC.tcl
   switch $way {
@@ -355,23 +366,44 @@ if {$step eq "time"} {
     fitted {
       source $work/rc_fit.tcl
     }
-    project {
+    project - adopted - grt {
       source $::env(ENIF_SCRIPTS)/set_rc.tcl
     }
-    extracted {
+    grt-platform - extracted {
     }
     default {
       fail "unknown way $way"
     }
   }
 
-  proc load_parasitics {way} {
-    if {$way eq "extracted"} {
-      foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(ENIF_RC_WORK)/5_2_pre_eco.spef
+  # The estimate reads the guides that the global-route stage stored in the database, so
+  # global_route is not run again. A database without them stops the step.
+  if {$way in {grt grt-platform}} {
+    set guided 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[llength [$net getGuides]]} {
+        incr guided
       }
-    } else {
-      estimate_parasitics -placement
+    }
+    if {$guided < 1000} {
+      fail "$database holds route guides for $guided nets"
+    }
+    utl::info FLW 94 "$way: route guides for $guided nets"
+  }
+
+  proc load_parasitics {way} {
+    switch $way {
+      extracted {
+        foreach corner $::env(CORNERS) {
+          read_spef -corner $corner $::env(ENIF_RC_WORK)/5_2_pre_eco.spef
+        }
+      }
+      grt - grt-platform {
+        estimate_parasitics -global_routing
+      }
+      default {
+        estimate_parasitics -placement
+      }
     }
   }
 
@@ -443,8 +475,9 @@ if {$step eq "compare"} {
 
   set extracted_hold [read_values $work/hold_extracted.txt]
   set extracted_clock [read_values $work/clock_extracted.txt]
+  set optimistic {}
   set report [open $work/rc_compare.txt w]
-  puts $report [format "%-24s %6s %8s %8s %8s %8s %8s" "estimate less extraction" count p5 median p95 lowest highest]
+  puts $report [format "%-28s %6s %8s %8s %8s %8s %8s" "estimate less extraction" count p5 median p95 lowest highest]
   foreach way $::env(ENIF_RC_WAYS) {
     set hold [read_values $work/hold_$way.txt]
     set clock [read_values $work/clock_$way.txt]
@@ -461,13 +494,22 @@ if {$step eq "compare"} {
     if {$absent} {
       fail "$way: $absent endpoints without a hold slack"
     }
-    puts $report [format "%-24s %s" "$way hold" [spread $differences]]
+    puts $report [format "%-28s %s" "$way hold" [spread $differences]]
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set above 0
+    foreach difference $differences {
+      if {$difference > $margin} {
+        incr above
+      }
+    }
+    lappend optimistic "$way hold more optimistic than the $margin ps margin: $above of [llength $differences]"
     set differences {}
     dict for {pin arrival} $extracted_clock {
       lappend differences [expr {[dict get $clock $pin] - $arrival}]
     }
-    puts $report [format "%-24s %s" "$way clock arrival" [spread $differences]]
+    puts $report [format "%-28s %s" "$way clock arrival" [spread $differences]]
   }
+  puts $report [join $optimistic \n]
   foreach way [concat $::env(ENIF_RC_WAYS) extracted] {
     puts $report "$way worst: [join [read_lines $work/worst_$way.txt]]"
   }

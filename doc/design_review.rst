@@ -24,6 +24,11 @@ Rows E6 to E12 came from a second review of the revision B specification, made w
 only the requirements, the plan and the interface. Findings that depend on how
 revision A is built were checked against the frozen RTL.
 
+Rows H1 to H7 came from a review of the release 1.1 changes (scan order after the clock
+tree, delay cells for hold repair, bank clocks ahead of their registers, the hold margin
+and wire values), made with the requirements, the plan and the integration notes and
+the records that they cite. H1 was shown not to fail when it was measured.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 11 28 18
@@ -332,3 +337,60 @@ revision A is built were checked against the frozen RTL.
        drives three cells in revision A, and in revision B t_replay drives the one
        issue gate that t_collide drove.
      - the flow's synthesis of both revisions
+   * - H1
+     - Port hold is signed off against a reference register chosen near the mean
+       arrival, not against the mean itself. If the timer took that register's late
+       arrival for the min paths, input hold would read 10 ps better in the sign-off
+       than under the port contract at FF, and the fill inputs (+5.6 ps) would miss.
+     - none, measured
+     - Measured on flow-21 at FF, the project's constraints give the inputs less hold
+       slack than the hand-off SDC, which counts from the mean: request +12.4 against
+       +22.3 ps, fill +5.6 against +15.6 ps, ring +13.5 against +18.2 ps, scan_in +6.4
+       against +16.4 ps. The sign-off is the stricter of the two.
+     - sign-off hold at FF, and make handoff's port-slack comparison
+   * - H2
+     - The block was held to the whole 2% of IR drop while the integration notes gave
+       the top level up to 1.5%. At 0.51% in the block the sum is 2.01%, and nothing
+       kept the block under 0.5%.
+     - medium, power
+     - The block's share is 0.6% and the top level's 1.4% (doc/integration.rst). The
+       sign-off refuses a tighter ir_drop_pct beside the locked 2%, so the share is
+       held by reading the sign-off's figure at each hand-off.
+     - sign-off ir figure (flow-22 0.58%)
+   * - H3
+     - HB4xp67 takes 80 to 104 ps at SS. A hold cell on a path with less setup slack
+       than that (mem_req_ready into the advance logic had +12.3 ps) would turn a hold
+       repair into a setup miss.
+     - medium, timing
+     - Hold repair inserts only where the setup slack covers the hold it lacks, and
+       the routed block is checked for setup through every hold cell.
+     - flow-22 at SS on its extraction, the least setup slack through any of its 694
+       hold cells is +225.9 ps; sign-off setup +16.0 ps
+   * - H4
+     - The 7 ps margin was derived from the placement estimate alone, on release 1.0's
+       database and a draft of the wire values, but it serves the global-route repair
+       too.
+     - medium, verification
+     - Both estimates were compared with the extraction on flow-22 with the flow's wire
+       values (rc-02): p95 optimism 4.6 ps for placement and 4.5 ps for global route.
+     - runs/wire-estimates.rst (rc-02)
+   * - H5
+     - The plan said the count of hold cells binds before their area. With HB4xp67 at
+       0.102 um2, 1,200 cells take 122 um2, over the 114 um2 limit.
+     - low, documentation
+     - The plan gives 1,117 HB4xp67 as the area limit's count.
+     - scripts/hold_cells.py checks both limits (flow-22 694 cells, 70.8 um2)
+   * - H6
+     - The tree stage's 45 ps clock-pin estimate was set against the old clock wire
+       values, and the fitted M5 values lower the estimate by about 7%, so 45 ps may
+       stand for more than 60 ps extracted.
+     - low, clock
+     - The stage check stays at 45 ps. The sign-off measures the pins on extracted
+       wires.
+     - sign-off clocks (flow-22 35.6 ps at TT, stage estimate 29.2 ps)
+   * - H7
+     - The integration notes gave the chains as 364 to 369 flops and a load as 369
+       shift cycles, while three clk chains hold 370 flops.
+     - low, documentation
+     - The notes take the lengths from the scan-shift check of each revision.
+     - make scan-shift, own-checks-revb

@@ -168,11 +168,14 @@ Scan
 
 There are 16 chains, 15 on clk and one on ring_clk, with scan_en, scan_in[15:0] and
 scan_out[15:0] at the west end of the north edge. Chain 15 is the ring_clk chain.
-The chains hold 364 to 369 flops, so a load takes 369 shift cycles. Shift runs both
-clocks at 100 MHz with scan_en high, and no chain crosses between the clocks. Synchronizers are not on the
+In revision A the clk chains hold 369 or 370 flops and the ring_clk chain 364, so a
+load takes 370 shift cycles. Revision B adds its flop to chain 6, which then holds 370
+as well, so its loads also take 370 cycles. Shift runs both clocks at 100 MHz with
+scan_en high, and no chain crosses between the clocks. Synchronizers are not on the
 chains. The scan flops are swapped in after floorplan and stitched by location after
-global placement, so the RTL netlist ties scan_out low and the chains exist only in
-the layout database.
+global placement, and each chain is ordered again once the clock tree is built, so the
+RTL netlist ties scan_out low and the chains exist only in the layout database. The
+order of every chain is written to scan_chains.txt beside the routed database.
 
 
 Power
@@ -182,11 +185,12 @@ VDD and VSS are brought out as M7 straps (0.544 um wide, 10.8 um pitch) over the
 whole block, to be fed from above by the shader core's grid. Static IR drop inside
 the block is held to 2% of the supply on each rail, measured from those M7 pins, with
 4 mW taken for each of the eight SRAMs. The drop of the GPU grid down to the pins
-adds to this figure, so the top-level team must hold its own share such that the sum
-stays within the chip's limit. We report the measured block figure with each
-hand-off for that purpose. flow-21 drops 0.51% (3.5 mV) at 63.3 mW on the workload run,
-an estimate that rests on the 4 mW taken for each bank. Of a 2% budget per rail for the
-chip, the top level may therefore take up to 1.5% down to the block's M7 pins.
+adds to this figure, so the 2% per rail is shared between the two levels. The block's
+share is 0.6% and the top level's 1.4% down to the block's M7 pins. The sign-off's limit
+file holds the block to the whole 2%, and the sign-off command refuses a tighter figure
+beside it, so the share is held by reading the measured figure, which we report with
+each hand-off. flow-22 drops 0.58% (4.1 mV) at 63.1 mW on the workload run, an estimate
+that rests on the 4 mW taken for each bank.
 
 
 Revisions

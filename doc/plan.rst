@@ -361,29 +361,30 @@ Worst paths of the routed block
 -------------------------------
 
 ``make worst-paths`` reports the worst path of each budgeted group at SS on the final
-database with the sign-off's extracted parasitics. The figures below are from flow-21, the
-release run of revision A (commit da5754f), whose sign-off gives +12.0 ps of setup slack
-over all paths.
+database with the sign-off's extracted parasitics. The figures below are from flow-22,
+the first full run of release 1.1 (commit 0925bc8), whose sign-off gives +16.0 ps of
+setup slack over all paths. Release 1.0's figures (flow-21) are given beside them.
 
-=====================================  =========  ==========================================
-group                                  slack      budget it is held to
-=====================================  =========  ==========================================
-issue loop to bank enables and words   +236.8 ps  830 ps of logic and wire (issue loop)
-issue loop to crossbar selects         +479.3 ps  830 ps of logic and wire (issue loop)
-issue loop to clock-gate enables       +43.6 ps   830 ps, less the gated subtree's delay
-bank read path                         +626.4 ps  734 ps after clock-to-data (estimate)
-mem_req_ready into the advance logic   +12.3 ps   556 ps inside the block
-ring_clk to clk crossing               +301.2 ps  1176 ps bound (set_max_delay)
-clk to ring_clk crossing               +959.6 ps  1176 ps bound (set_max_delay)
-=====================================  =========  ==========================================
+=====================================  =========  =========  ======================================
+group                                  flow-22    flow-21    budget it is held to
+=====================================  =========  =========  ======================================
+issue loop to bank enables and words   +201.9 ps  +236.8 ps  830 ps of logic and wire (issue loop)
+issue loop to crossbar selects         +489.6 ps  +479.3 ps  830 ps of logic and wire (issue loop)
+issue loop to clock-gate enables       +62.2 ps   +43.6 ps   830 ps, less the gated subtree's delay
+bank read path                         +652.8 ps  +626.4 ps  734 ps after clock-to-data (estimate)
+mem_req_ready into the advance logic   +15.9 ps   +12.3 ps   556 ps inside the block
+ring_clk to clk crossing               +315.7 ps  +301.2 ps  1176 ps bound (set_max_delay)
+clk to ring_clk crossing               +951.1 ps  +959.6 ps  1176 ps bound (set_max_delay)
+=====================================  =========  =========  ======================================
 
 Every issue-loop path starts at the same T lane field, which selects the half of lane 1.
 The clock-gate enables keep the least issue-loop margin, because each gate takes its
 clock ahead of its registers by the delay of its gated subtree, and since flow-18 the
 gates are fed from the trunk to shorten the insertion delay (runs/cts-insertion.rst).
-In flow-16 this group had +233.9 ps and in flow-20 +14.2 ps. mem_req_ready is the
-block's worst endpoint, as it was in the first placement. The paths through a bank rest
-on the typical-only SRAM model and are estimates.
+Since release 1.1 the banks clock ahead of the registers (runs/cts-09.rst), which the
+bank enables and words pay for and the read path gains. mem_req_ready is the block's worst
+endpoint, as it was in the first placement. The paths through a bank rest on the
+typical-only SRAM model and are estimates.
 
 Read path
 ---------
@@ -563,11 +564,11 @@ Hold repair
 -----------
 
 Hold is repaired after the clock tree, at global route and in the ECO stage on the
-extracted wires. The first two work on estimates with a 7 ps margin. On release 1.0's
+extracted wires. The first two work on estimates with a 7 ps margin. On flow-22's
 routed database the placement estimate of FF hold slack in func mode was optimistic by
-at most 5.9 ps at 95% of the endpoints under 40 ps (runs/wire-estimates.rst). The
-global-route estimate was not compared. The ECO stage holds a 4 ps margin on the
-extraction. From the clock tree on, repair may use the RVT delay cells HB1xp67 to
+at most 4.6 ps at 95% of the endpoints under 40 ps, and the global-route estimate by at
+most 4.5 ps, with median errors under 1 ps (runs/wire-estimates.rst). The ECO stage
+holds a 4 ps margin on the extraction. From the clock tree on, repair may use the RVT delay cells HB1xp67 to
 HB4xp67. It takes HB4xp67, which gives the most delay per area (41 ps at FF in 0.102
 um2) and the fewest cells, and at that size the 114 um2 limit allows 1,117 of them.
 Hold repair picks its cell from the least leaky flavour and the other repairs buffer
@@ -611,8 +612,8 @@ from the workload run's activity. On the first routed block the sign-off measure
 0.57% at 63.3 mW (runs/flow-12). The SRAM power is the 4 mW figure, not a model of
 the bank, so this is an estimate. The limit counts from the block's M7 pins.
 Enif-TC is one level of the GPU hierarchy, and the drop of the top-level grid down to
-those pins adds to ours. The share of each level is agreed with the top-level team
-(see doc/integration.rst).
+those pins adds to ours. Of the 2% the block takes 0.6% and the top level 1.4% (see
+doc/integration.rst).
 
 
 Revision B
@@ -826,8 +827,8 @@ kept below 45% density in revision A, so more than 400 um2 are free against abou
 - Clock. t_replay must hold with T, so it takes the leaf of stage T's lane 0 gate
   (stage_t g_gate[0] lane_gate) that clocks t_collide. No clock cell is added.
 - Scan. The flop joins the clk chain that holds t_collide's flop, stitched right
-  after it. The clk chains then hold 368 to 370 flops against 364 on ring_clk, 1.7%
-  apart, well within 10%.
+  after it. With the chains of release 1.1 that is chain 6, and the clk chains then
+  hold 369 to 370 flops against 364 on ring_clk, 1.6% apart, well within 10%.
 - Reset. Like t_collide it has no reset of its own. f_replay contains f_valid, which
   the core reset clears, and the T gates are open during the reset, so t_replay is 0
   from the second reset edge on. t_valid hides it in any case, and the four-state
@@ -1112,10 +1113,10 @@ Results
 -------
 
 Runs and their records are kept in runs/, and the sign-off figures in
-runs/signoff.csv. The release run gave these figures: revision A is flow-21 and
-revision B is revb-b3 (runs/flow-21.rst, runs/revb-eco.rst), and ``signoff run`` gives
-SIGNOFF PASS for both. Every figure through a bank rests on the typical-only SRAM model
-and is an estimate.
+runs/signoff.csv. The figures below are those of release 1.1: revision A is flow-22 and
+revision B is revb-b4 (runs/flow-22.rst, runs/revb-eco.rst). The release run of each
+release is named in the README. Every figure through a bank rests on the typical-only
+SRAM model and is an estimate.
 
 =====================================  ================  ================  =====================
 figure                                 revision A        revision B        target
@@ -1123,15 +1124,16 @@ figure                                 revision A        revision B        targe
 bench peak_texels_per_cycle            8                 8                 at least 7.95
 bench hit_latency_cycles               8                 8                 at most 8
 cycles saved per identical pair                          1                 exactly 1
-setup slack, func, slow corner         +12.0 ps          +12.6 ps          0 or more
-hold slack, func, fast corner          +4.5 ps           +4.1 ps           0 or more
-clk skew (sign-off)                    52.3 ps           52.7 ps           80 ps
-clk insertion delay, slow corner       283.7 ps          284.4 ps          350 ps
-clock-pin slew, typical corner         38.3 ps           38.3 ps           60 ps
-static IR drop                         0.51%             0.51%             2% per rail
-utilization                            51.6%             51.7%             52%
-SLVT share                             7.4%              7.4%              35% at most
+setup slack, func, slow corner         +16.0 ps          +12.7 ps          0 or more
+hold slack, func, fast corner          +4.1 ps           +4.1 ps           0 or more
+clk skew (sign-off)                    50.9 ps           51.0 ps           80 ps
+clk insertion delay, slow corner       289.0 ps          289.3 ps          350 ps
+clock-pin slew, typical corner         35.6 ps           35.4 ps           60 ps
+static IR drop                         0.58%             0.58%             2% per rail
+utilization                            50.1%             50.2%             52%
+SLVT share                             7.8%              7.8%              35% at most
 scan chains                            364 to 370 flops  364 to 370 flops  within 10%
+hold-repair cells                      694, 70.8 um2     694, 70.8 um2     1,200 and 114 um2
 =====================================  ================  ================  =====================
 
 The first pass to GDS (runs/flow-12) missed the insertion delay (369 ps), the slew limit

@@ -318,3 +318,44 @@ runs/signoff.csv was recorded from this database (``signoff run ... --record``).
 The release run, ``make signoff`` from a clean checkout of 0a616d2 (93 minutes for both
 revisions at 8 flow threads), built revision B's 6_final.odb and 6_final.v byte for byte as
 revb-b3's and gave the same SIGNOFF PASS and figures.
+
+revb-b4: revision B on flow-22
+------------------------------
+
+``make signoff`` at 0925bc8 built revision B by its ECO on flow-22's routed database, with
+the ECO scripts of release 1.0 unchanged. The patch step found the same 32 cells::
+
+  round 3: 0 endpoints differ, 0 new registers to connect
+  cells added 32, removed 1, nets driven anew 1
+
+The new flop joins t_collide's leaf and follows it in its chain, by the same rule as before.
+With the chains ordered after the clock tree t_collide now sits on chain 6, which goes
+from 369 to 370 flops::
+
+  [INFO FLW-0093] stage_t.t_replay$_DFF_P_ on leaf clknet_4_14__leaf_stage_t.g_gate\[0\].lane_gate.gated_clk
+  [INFO FLW-0096] stage_t.t_replay$_DFF_P_ joins chain 6 after stage_t.t_collide$_DFF_P_
+  [INFO FLW-0099] 32 patch cells, 85 nets to route
+
+The incremental route ended in four iterations (429, 66, 57 and 0 violations) without
+DRT-1231. The ECO's repair added no cell, and no hold cell was needed on the new links.
+Its table::
+
+  figure                         rev. A patch placed     routed
+  setup, slow (ps)                 16.5    -1112.0       12.7
+  hold, fast (ps)                   4.1        4.1        4.1
+  hold, slow (ps)                   8.5        8.5        8.9
+  nets rerouted                                            85
+
+The sign-off failed only its record check, as revision A's did in flow-22, because
+runs/signoff.csv held release 1.0's cell area and wire length::
+
+  SIGNOFF FAIL enif_tc_revb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+Every other check passed: setup +12.7 ps at SS, hold +4.1 ps at FF, clock-pin slew 35.4 ps
+at TT, frozen with 32 cells added and none moved, the saving at exactly 1 on both measured
+streams and the hit latency at 8. ``signoff run signoff/enif_tc_revb.toml --record`` on the
+same database wrote runs/signoff.csv. The own checks pass: scan shift through 16 chains of
+369 to 370 and 364 flops, four-state reset on the netlist, utilization 50.2%, SLVT 7.8%,
+skew 65.7 ps and latest clk register 289.3 ps, 694 hold cells in 70.8 um2, the floorplan
+check (21 items) and the macro and supply comparison (8 macros, 43,957 supply shapes on 2
+nets).

@@ -95,7 +95,6 @@ command = "make measure MEASURE_FLAGS='--only slvt'"
 says = "failed: slvt_share_pct"
 needs = ["build/flow/results/asap7/enif_tc/base/6_final.odb"]
 
-# The clean copy passes only once revision A holds at most 1,200 hold-repair cells.
 [[fault]]
 name = "hold_flood"
 build = "openroad -no_splash -exit tests/faults/hold_flood.tcl"

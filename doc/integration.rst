@@ -23,11 +23,12 @@ ring_clk      200 MHz     asynchronous to clk, enters on the north edge
 The block has no divided or generated clocks. The clk tree inside the block is built
 to at most 350 ps insertion delay and 80 ps skew, to match the address unit and the
 filter, which clock their side of the request and texel ports at the same delay. In
-flow-21, the release run of revision A, the latest clk register is at 283.7 ps at SS, the
-earliest at 236.2 ps and the mean 257.1 ps (scripts/measure.py), and the sign-off's skew
-is 52.3 ps. The top level
+flow-22, the run of revision A that release 1.1 ships, the latest clk register is at
+289.0 ps at SS and the mean 256.8 ps (scripts/measure.py), and the sign-off's skew is
+50.9 ps. The banks clock about 10 ps ahead of the mean register at FF on purpose, because
+their inputs hold for 50 ps. The top level
 balances its neighbours to the mean arrival at the block's port registers, which the
-hand-off SDC gives per corner (240.4 ps at SS, 184.2 ps at TT, 154.4 ps at FF for clk),
+hand-off SDC gives per corner (240.1 ps at SS, 183.7 ps at TT, 153.8 ps at FF for clk),
 and counts its own skew to those neighbours inside the port budgets below. In shift
 mode both clocks run at 100 MHz.
 
@@ -76,20 +77,20 @@ the neighbours should know.
 - req_ready, tex_valid, mem_req_valid and ring_out_valid pass one AND gate with the
   synchronized reset after their flop.
 
-The slack left inside the block on each interface in flow-21, with the project's
-constraints on the routed netlist and its SPEF (the release run's ``make handoff``,
-runs/handoff-a.rst), is as follows. The worst
-is mem_req_ready into the advance logic.
+The slack left inside the block on each interface in flow-22, with the project's
+constraints on the routed netlist and its SPEF (``make handoff``, runs/handoff-a.rst), is
+as follows. The worst is mem_req_ready into the advance logic. Release 1.1 puts a delay
+cell on most input paths, which the setup figures of the inputs pay for.
 
 ===========================  ===============  ===============
 interface                    setup at SS      hold at FF
 ===========================  ===============  ===============
-request inputs               +479.3 ps        +12.4 ps
-texel outputs                +307.5 ps        +36.8 ps
-line request and fill in     +12.0 ps         +5.6 ps
-line request out             +201.3 ps        +69.8 ps
-ring inputs                  +2832.3 ps       +13.5 ps
-ring outputs                 +2729.4 ps       +42.9 ps
+request inputs               +404.3 ps        +7.0 ps
+texel outputs                +277.4 ps        +40.3 ps
+line request and fill in     +16.0 ps         +17.8 ps
+line request out             +179.2 ps        +74.6 ps
+ring inputs                  +2769.8 ps       +33.2 ps
+ring outputs                 +2790.1 ps       +44.0 ps
 ===========================  ===============  ===============
 
 
@@ -267,15 +268,16 @@ both SDCs take the func figures.
 ======  ==============  ===================
 corner  clk mean (ps)   ring_clk mean (ps)
 ======  ==============  ===================
-SS      240.4           103.3
-TT      184.2           78.3
-FF      154.4           65.2
+SS      240.1           103.2
+TT      183.7           78.0
+FF      153.8           64.8
 ======  ==============  ===================
 
-These figures are from the release run's ``make handoff`` on flow-21's database. The
-project's own constraints name a reference register instead, whose late arrival the timer uses, so the
-block's sign-off slacks on the ports are 16.5 ps (SS) and 10.0 ps (FF) tighter on inputs
-and looser on outputs than the hand-off SDC gives. ``make handoff`` reads each SDC in a
+These figures are from ``make handoff`` on flow-22's database. The project's own
+constraints name a reference register instead, a register clocked near the mean. On
+release 1.0's database the block's sign-off slacks on the ports came out 16.5 ps (SS) and
+10.0 ps (FF) tighter on inputs and looser on outputs than under the hand-off SDC, and input
+hold at FF was 5 to 10 ps tighter (design review H1). ``make handoff`` reads each SDC in a
 fresh session on the netlist with SPEF, and fails on any warning while reading, on any
 unconstrained endpoint in func mode, and on a port slack more than 25 ps off the project's
 constraints.

@@ -9,6 +9,54 @@ does not exist::
 
   handoff: revision b has no routed database ('build/flow/results/asap7/enif_tc/revb' lacks 6_final.odb or 6_final.gds)
 
+Views of flow-22 (release 1.1)
+-----------------------------
+
+``make handoff`` on flow-22's database (the clean checkout of 0925bc8, after its ``make
+signoff``) took 9.4 minutes for both revisions on two threads. The kit has one RC corner,
+so release 1.1 writes one SPEF, extracted in the SS session with the platform's via
+resistances, and every corner's timing and model session reads it. Release 1.0's three SPEF
+files were one extraction written three times (identical past the date line). Every
+extraction, model and check session passed::
+
+  handoff check SS func: passed      handoff check SS shift: passed      handoff check SS model: passed
+  handoff check FF func: passed      handoff check FF shift: passed      handoff check FF model: passed
+  handoff check TT func: passed      handoff check TT shift: passed      handoff check TT model: passed
+
+=========================  ==========  =====================================================
+file                       bytes       made by
+=========================  ==========  =====================================================
+enif_tc.gds                56,908,062  copy of 6_final.gds
+enif_tc.lef                146,495     write_abstract_lef -bloat_occupied_layers
+enif_tc.v                  6,636,442   write_verilog without the physical-only cells
+enif_tc.spef               69,380,985  extract_parasitics, SS session, read by every corner
+enif_tc_SS.lib             720,224     write_timing_model, SS session
+enif_tc_FF.lib             718,362     write_timing_model, FF session
+enif_tc_TT.lib             718,984     write_timing_model, TT session
+enif_tc_func_{SS,FF,TT}    5,506 to    scripts/handoff_sdc.tcl
+enif_tc_shift_{SS,FF,TT}   5,523
+=========================  ==========  =====================================================
+
+Mean clock arrivals at the port registers, as written into the hand-off SDC:
+
+======  ==============  ===================
+corner  clk mean (ps)   ring_clk mean (ps)
+======  ==============  ===================
+SS      240.1           103.2
+TT      183.7           78.0
+FF      153.8           64.8
+======  ==============  ===================
+
+The input arcs of the models (req_valid, mem_fill_data) match the routed paths exactly at
+every corner. Hold at the outputs is optimistic in the model, as before (116.8 ps at SS on
+tex_valid). The hand-off SDC gives the inputs 16.6 ps (SS), 12.2 ps (TT) and 10.1 ps (FF)
+more slack than the project's constraints, setup and hold alike::
+
+  corner arc             hand-off  project  difference
+  SS  req_valid    min    110.0     93.4     16.6
+  FF  req_valid    min     58.0     47.9     10.1
+  FF  mem_fill_data min    27.9     17.8     10.1
+
 Views of flow-21 (release run)
 ------------------------------
 

@@ -93,3 +93,19 @@ FF      154.2           64.4
 
 Not done for that run: the Liberty-against-routed arc table, and the failing-input check,
 which ran once on revision A's views.
+
+Views of revb-b4 (release 1.1)
+------------------------------
+
+``make handoff`` on revb-b4's database, in the same run as revision A's views of flow-22,
+passed every session (func, shift and model at SS, TT and FF). Revision B has one SPEF too
+(69,529,754 bytes), and its LEF is byte for byte the size of revision A's. The mean clock
+arrivals follow revision A's within 0.9 ps.
+
+======  ==============  ===================
+corner  clk mean (ps)   ring_clk mean (ps)
+======  ==============  ===================
+SS      240.9           103.2
+TT      184.3           78.0
+FF      154.3           64.8
+======  ==============  ===================

@@ -285,8 +285,9 @@ constraints.
 Status
 ------
 
-Both revisions' views were built by the release run's ``make handoff``: revision A's from
-flow-21 and revision B's from revb-b3, the databases that ``signoff run`` signs off
+Both revisions' views of release 1.1 were built by its release run's ``make handoff``
+(commit 9f3a85f): revision A's from the database of flow-22 and revision B's from that of
+revb-b4, which the release run rebuilt byte for byte and ``signoff run`` signs off
 (SIGNOFF PASS for enif_tc and enif_tc_revb; runs/handoff-a.rst, runs/handoff-b.rst). The
 Liberty models and all timing figures rest on the typical-only SRAM model and are estimates
 until that model is replaced.

@@ -101,3 +101,16 @@ clk sinks at SS, so it rose from 47.5 to 66.6 ps while the sign-off's skew, betw
 registers that share paths, fell from 52.3 to 50.9 ps. Utilization is 1.9 points under the
 52% target, because the hold cells take 157 um2 less than in flow-21. Nothing was added to
 fill it.
+
+Release run
+-----------
+
+The release run of release 1.1, ``make signoff`` and then ``make handoff`` from a clean
+checkout of 9f3a85f (runs/signoff.csv recorded from this run's databases, flow inputs
+unchanged since 0925bc8), took 87 and 9 minutes. It built revision A's 6_final.odb and
+6_final.v byte for byte as flow-22's (SHA-1 44110cf9 and 580f7266), and its sign-off gave::
+
+  SIGNOFF PASS enif_tc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the own checks passing. ``signoff run --release`` on its build also gave SIGNOFF PASS.
+Its hand-off wrote the same netlist, LEF and Liberty files byte for byte as flow-22's.

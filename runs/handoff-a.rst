@@ -13,7 +13,9 @@ Views of flow-22 (release 1.1)
 -----------------------------
 
 ``make handoff`` on flow-22's database (the clean checkout of 0925bc8, after its ``make
-signoff``) took 9.4 minutes for both revisions on two threads. The kit has one RC corner,
+signoff``) took 9.4 minutes for both revisions on two threads. The release run of release
+1.1 (clean checkout of 9f3a85f) wrote the same netlist, LEF and Liberty files byte for byte
+in 9.2 minutes, and the same mean arrivals. The kit has one RC corner,
 so release 1.1 writes one SPEF, extracted in the SS session with the platform's via
 resistances, and every corner's timing and model session reads it. Release 1.0's three SPEF
 files were one extraction written three times (identical past the date line). Every

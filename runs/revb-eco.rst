@@ -359,3 +359,7 @@ same database wrote runs/signoff.csv. The own checks pass: scan shift through 16
 skew 65.7 ps and latest clk register 289.3 ps, 694 hold cells in 70.8 um2, the floorplan
 check (21 items) and the macro and supply comparison (8 macros, 43,957 supply shapes on 2
 nets).
+
+The release run of release 1.1 (clean checkout of 9f3a85f) built revision B's 6_final.odb
+and 6_final.v byte for byte as revb-b4's, and with the recorded figures its sign-off gave
+SIGNOFF PASS for enif_tc_revb, 31 checks passed. The own checks passed.

@@ -58,3 +58,4 @@ cts-09e,2026-12-22,6d9058a+,global route,0.7,0.0,7.0,0,,,,BUFx12 bank buffer at 
 rc-02,2026-12-22,15708ed+,wire estimates,,,,,,,,rc_compare.tcl grt and adopted ways on flow-22 (the flow run at 0925bc8): FF hold estimate less extraction at 7576 endpoints under 40 ps p5 to p95 -1.4 to +4.5 ps for the global-route estimate (5_1_grt.odb guides read after read_db) and -2.9 to +4.6 ps for the placement estimate with set_rc.tcl; 159 and 168 endpoints above the 7 ps margin; setup WNS SS 2.4 and 6.2 against 16.4 extracted; on flow-21 p95 4.6 and 6.0 ps; platform layer values no worse at global route
 flow-22,2026-12-22,0925bc8,signoff,16.0,0.0,4.1,0,0,5300,38665,make signoff from a clean checkout at 8 threads (82 min for both revisions): HB delay cells; set_rc.tcl with a 7 ps hold margin; scan order after the tree; bank clock buffers; 666 hold cells at the tree stage 687 at global route 694 final (70.8 um2; scan 83 ports 472 SRAM 2 other 109 at the tree stage); ECO added 7 hold 4 slew; SIGNOFF FAIL on record only (cell area and wire length against release 1.0's signoff.csv); --record then SIGNOFF PASS; own checks pass; power 63.13 mW; IR 0.58%
 revb-b4,2026-12-22,0925bc8,signoff,12.7,0.0,4.1,0,0,5304,38696,revision B in the same run with the ECO scripts unchanged: 32 patch cells; t_replay on t_collide's leaf and after it in chain 6 (370 flops); incremental route of 85 nets 0 violations no DRT-1231; SIGNOFF FAIL on record only; --record then SIGNOFF PASS; 32 added 0 moved; saving exactly 1; own checks pass
+release-1.1,2026-12-22,9f3a85f,signoff,16.0,0.0,4.1,0,0,5300,38665,make signoff then make handoff from a clean checkout at 8 flow threads: 87 min and 9 min; SIGNOFF PASS for enif_tc (30 passed) and enif_tc_revb (31 passed); own checks pass for both (694 hold cells in 70.8 um2); databases byte-identical to flow-22 and revb-b4; hand-off netlist LEF and Liberty identical to flow-22's; every hand-off check passed; signoff run --release gives SIGNOFF PASS for both

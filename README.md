@@ -13,17 +13,20 @@ rules are in doc/interface.rst.
 
 ## Status
 
-Release 1.1, in its release run. Release 1.1 takes the hold repair back at its causes, and
-revision A now carries 694 hold-repair cells in 70.8 um2 against release 1.0's 3,120 in
-227.4 um2.
+Release 1.1. Both revisions are signed off: `signoff run` gives **SIGNOFF PASS** for
+enif_tc (revision A) and for enif_tc_revb (revision B), with sign-off command 1.6d, and every
+own check passes on both. Release 1.1 takes the hold repair back at its causes, and revision
+A now carries 694 hold-repair cells in 70.8 um2 against release 1.0's 3,120 in 227.4 um2.
 
-The figures below come from flow-22 and revb-b4, `make signoff` on a clean checkout of
-0925bc8 with build/ linked to an empty folder, at 8 flow threads. Both sign-offs passed every
-check but record, which compared with release 1.0's recorded cell area and wire length,
-and `signoff run --record` on those databases gave SIGNOFF PASS for both and wrote
-runs/signoff.csv. Every own check passed on both. The flow inputs have not changed since
-0925bc8, and the release run from a clean checkout of the release commit is the step that
-signs release 1.1 off.
+The figures below come from the release run: `make signoff` and then `make handoff` on a
+clean checkout of commit 9f3a85f, with build/ linked to an empty folder, at 8 flow threads.
+`make signoff` built revision A from synthesis to GDS, signed it off, ran the own checks,
+built revision B by its ECO on revision A's routed database, and signed that off, in
+87 minutes, and both sign-offs gave SIGNOFF PASS. `signoff run --release` on that
+build gives SIGNOFF PASS for both as well, with the release bars. Its databases are byte-identical to those of
+flow-22 and revb-b4 (SHA-1 of 6_final.odb and 6_final.v), the first full run of release 1.1
+at 0925bc8, so those run records hold its figures. The flow's inputs did not change between
+the two commits, and commits after 9f3a85f change only documents and records.
 
 | item | state |
 |---|---|
@@ -32,9 +35,9 @@ signs release 1.1 off.
 | Hold repair | closed: delay cells (HB1xp67 to HB4xp67, RVT) for hold repair only, wire values fitted to the sign-off extraction with a 7 ps margin (runs/wire-estimates.rst), scan chains ordered after the clock tree (runs/scan-order.rst), bank clocks ahead of their registers (runs/cts-09.rst); the count by endpoint class is an own check (scripts/hold_cells.py) |
 | Clock tree | closed: gates fed from the trunk, far registers on leaves of their own, a buffer at each bank's clock pin, clock-pin slew at TT checked at the tree stage |
 | ECO stage on the routed database | closed: `make eco` extracts in a session of its own, repairs slew, setup and hold on that extraction and routes only the touched nets |
-| Revision A | flow-22: SIGNOFF PASS with --record, 29 checks passed (frozen, antenna, rebuilt and levels have nothing to judge); own checks pass, the floorplan check on the final database among them |
-| Revision B | revb-b4: SIGNOFF PASS with --record, 30 checks passed (antenna, rebuilt and levels have nothing to judge); the ECO scripts of release 1.0 ran unchanged; own checks pass, macros and supply shapes unchanged |
-| Hand-off views | to be built by the release run's `make handoff` in build/handoff/a and b, with one SPEF for all corners (the kit has one RC corner) and Liberty and SDC per corner; views are built, not committed |
+| Revision A | release run (= flow-22): SIGNOFF PASS, 30 checks passed (frozen, antenna, rebuilt and levels have nothing to judge); own checks pass, the floorplan check on the final database among them |
+| Revision B | release run (= revb-b4): SIGNOFF PASS, 31 checks passed (antenna, rebuilt and levels have nothing to judge); the ECO scripts of release 1.0 ran unchanged; own checks pass, macros and supply shapes unchanged |
+| Hand-off views | built for both revisions by the release run's `make handoff` in build/handoff/a and b (9 minutes), with one SPEF for all corners (the kit has one RC corner) and Liberty and SDC per corner; views are built, not committed |
 
 What is not done or rests on estimates:
 
@@ -58,7 +61,7 @@ What is not done or rests on estimates:
 | version | release run at | what changed |
 |---|---|---|
 | 1.0 | 0a616d2 | both revisions signed off; hold repair with 3,120 BUFx2 in 227.4 um2 |
-| 1.1 | in progress | hold repair at its causes: 694 HB4xp67 in 70.8 um2, setup +16.0 ps, power 63.13 mW, standard-cell area 5,300 um2; one SPEF in the hand-off; floorplan and hold-cell checks in the own checks of both revisions |
+| 1.1 | 9f3a85f | hold repair at its causes: 694 HB4xp67 in 70.8 um2, setup +16.0 ps, power 63.13 mW, standard-cell area 5,300 um2; one SPEF in the hand-off; floorplan and hold-cell checks in the own checks of both revisions |
 
 ## Targets and results
 
@@ -113,9 +116,9 @@ OpenROAD, Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout, Pytho
 | `make signoff` | both revisions to GDS, the full `signoff run` of each and the own checks |
 | `make handoff` | GDS, LEF, netlist, one SPEF, Liberty per corner and SDC per mode and corner, in `build/handoff/a` and `b` |
 
-On this machine (15 cores, 47 GB) the release run's `make signoff` took 93 minutes at the
-default 8 flow threads (detailed route 27 minutes and about 16 GB of memory), and `make
-handoff` 11 minutes. Runs repeat byte for byte at a fixed thread count (FLOW_CORES).
+On this machine (15 cores, 47 GB) the release run's `make signoff` took 87 minutes at the
+default 8 flow threads (detailed route 25 minutes and about 16 GB of memory), and `make
+handoff` 9 minutes. Runs repeat byte for byte at a fixed thread count (FLOW_CORES).
 
 CI (`.ci/run`) compares the committed vectors of both revisions with a fresh run of the model, runs lock, design,
 bench, coverage and mutants for revision A and lock, design, bench and mutants for revision B, runs the flow through

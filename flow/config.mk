@@ -34,9 +34,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 187.92 x 117.45 um (1.6:1, 3480 sites by 435 rows), with a 2.16 um margin for the pins.
-export DIE_AREA = 0 0 192.24 121.77
-export CORE_AREA = 2.16 2.16 190.08 119.61
+# Core 186.192 x 116.37 um (1.6:1, 3448 sites by 431 rows), with a 2.16 um margin for the pins.
+export DIE_AREA = 0 0 190.512 120.69
+export CORE_AREA = 2.16 2.16 188.352 118.53
 export FOOTPRINT_TCL = $(ENIF_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(ENIF_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ENIF_SCRIPTS)/macro_place.tcl

@@ -83,8 +83,16 @@ def check_outline(block, macros):
     core = block.getCoreArea()
     width = microns(block, core.dx())
     height = microns(block, core.dy())
-    check("aspect ratio", width > height and abs(width / height - ASPECT_TARGET) <= 0.01 * ASPECT_TARGET,
-          f"core {width:.2f} x {height:.2f} um, {width / height:.3f}:1, long side east-west")
+    # 1.6:1 holds when the width is within one site of 1.6 times the height, or the height
+    # within one row of the width over 1.6.
+    row = block.getRows()[0]
+    site_width = microns(block, row.getSite().getWidth())
+    row_height = microns(block, row.getSite().getHeight())
+    shaped = (abs(width - ASPECT_TARGET * height) <= site_width + 1e-6
+              or abs(height - width / ASPECT_TARGET) <= row_height + 1e-6)
+    check("aspect ratio", width > height and shaped,
+          f"core {width:.3f} x {height:.3f} um, {width / height:.4f}:1, long side east-west, "
+          f"{width - ASPECT_TARGET * height:+.3f} um from 1.6 times the height")
 
     core_area = width * height
     macro_area = sum(microns(block, rect(macro.getBBox()).dx()) * microns(block, rect(macro.getBBox()).dy()) for macro in macros)
@@ -374,7 +382,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--tolerance", type=float,
                         help="allowed distance of the measured utilization from 52%%, in points; by default 5 "
-                             "before routing, for the tree, hold and timing repair still to come, and 2 after it")
+                             "before routing, for the tree, hold and timing repair still to come, and 0.5 after it")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--no-chains", action="store_true", help="for a database from before stitching")
     arguments = parser.parse_args()
@@ -391,11 +399,11 @@ def main():
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == BANK]
 
     routed = any(net.getWire() is not None for net in block.getNets())
-    tolerance = arguments.tolerance if arguments.tolerance is not None else (2.0 if routed else 5.0)
+    tolerance = arguments.tolerance if arguments.tolerance is not None else (0.5 if routed else 5.0)
     utilization, cell_area, core_area, macro_area = check_outline(block, macros)
     check("utilization", abs(utilization - UTILIZATION_TARGET) <= tolerance,
           f"{utilization:.2f}% = {cell_area:.0f} um2 of cells / ({core_area:.0f} - {macro_area:.0f}) um2, "
-          f"target {UTILIZATION_TARGET:.0f} +- {tolerance:.0f} {'after' if routed else 'before'} routing")
+          f"target {UTILIZATION_TARGET:.0f} +- {tolerance:g} {'after' if routed else 'before'} routing")
     check_banks(block, macros)
     check_scheduler_area(block, macros, routed)
     check_pins(block, settings)

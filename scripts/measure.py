@@ -52,7 +52,7 @@ def measure_utilization(block, tolerance):
             cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100.0 * cell_area / (core_area - macro_area)
     figure("utilization_pct", utilization, abs(utilization - UTILIZATION_TARGET) <= tolerance,
-           f"target {UTILIZATION_TARGET:.0f} +- {tolerance:.0f}, {cell_area:.0f} um2 of cells over "
+           f"target {UTILIZATION_TARGET:.0f} +- {tolerance:g}, {cell_area:.0f} um2 of cells over "
            f"{core_area:.0f} - {macro_area:.0f} um2")
 
 
@@ -131,7 +131,7 @@ def main():
     parser.add_argument("database", nargs="?", default=DEFAULT_DATABASE)
     parser.add_argument("--sdc", default="flow/enif_tc_flow.sdc")
     parser.add_argument("--spef", help="parasitics to read; default: the SPEF beside the database, if there is one")
-    parser.add_argument("--tolerance", type=float, default=2.0, help="allowed utilization distance from 52%%, in points")
+    parser.add_argument("--tolerance", type=float, default=0.5, help="allowed utilization distance from 52%%, in points")
     parser.add_argument("--clock-tree", action="store_true", help="fail when the database has no clock tree")
     parser.add_argument("--only", choices=["utilization", "slvt", "clock"], help="measure one figure group")
     arguments = parser.parse_args()

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 75200
 
 [limits]
-ir_drop_pct = 2
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M7"
@@ -85,4 +85,4 @@ max = 8
 
 [[goal]]
 figure = "die_area_um2"
-max = 23410
+max = 23010

@@ -4,7 +4,8 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-set west_column 10.0
+# The east column keeps 2.16 um of rows past the 2 um halo, and the west column takes the rest.
+set west_column 8.272
 set channel 10.0
 
 # BANKS BY QUERY

@@ -81,3 +81,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # of the endpoints under 40 ps (median error 0), and the ECO stage repairs the rest on the
 # extraction with its own 4 ps margin.
 export HOLD_SLACK_MARGIN = 7
+# flow-23 met setup by +4.2 ps on global-route wires and missed it by 12.0 ps on the extraction
+# of the routed database, on the request paths into stage F. Repair after the tree and at
+# global route therefore aims 15 ps above the clock, so the routed block starts with slack.
+export SETUP_SLACK_MARGIN = 15

@@ -83,13 +83,10 @@ def check_outline(block, macros):
     core = block.getCoreArea()
     width = microns(block, core.dx())
     height = microns(block, core.dy())
-    # 1.6:1 holds when the width is within one site of 1.6 times the height, or the height
-    # within one row of the width over 1.6.
-    row = block.getRows()[0]
-    site_width = microns(block, row.getSite().getWidth())
-    row_height = microns(block, row.getSite().getHeight())
-    shaped = (abs(width - ASPECT_TARGET * height) <= site_width + 1e-6
-              or abs(height - width / ASPECT_TARGET) <= row_height + 1e-6)
+    # 1.6:1 holds when the width is within one site of 1.6 times the height, which also keeps
+    # the height within one row of the width over 1.6.
+    site_width = microns(block, block.getRows()[0].getSite().getWidth())
+    shaped = abs(width - ASPECT_TARGET * height) <= site_width + 1e-6
     check("aspect ratio", width > height and shaped,
           f"core {width:.3f} x {height:.3f} um, {width / height:.4f}:1, long side east-west, "
           f"{width - ASPECT_TARGET * height:+.3f} um from 1.6 times the height")

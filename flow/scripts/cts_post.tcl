@@ -202,6 +202,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 51 "Moved $moved leaf buffers to their registers"
 
+# A moved buffer whose registers centre on a bank is legalized into a channel, up to 10 um
+# away. The far-register test below measures from the legal place, or such a register
+# stays over 35 um from its driver (flow-23: 40.8 um, 72.1 ps at TT).
+detailed_placement
+
 # FAR REGISTERS
 # The tree builder can also hang a register straight on a branch buffer far from it. In
 # flow-20 stage_output.tex_trilinear sat 59 um from clkbuf_2_0_0_stage_output.output_clk,

@@ -4,9 +4,10 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-# The east column keeps 2.16 um of rows past the 2 um halo, and the west column takes the rest.
-set west_column 8.272
 set channel 10.0
+
+# The east column keeps 40 sites of rows past the 2 um halo, and the west column takes the rest.
+set east_column 4.16
 
 # BANKS BY QUERY
 # Pair b of g_bank holds the banks of texel parity (pu, pv) = (b % 2, b / 2), one per half.
@@ -44,6 +45,9 @@ set master [[dict get $banks {0 0 0}] getMaster]
 set bank_width [ord::dbu_to_microns [$master getWidth]]
 set bank_height [ord::dbu_to_microns [$master getHeight]]
 set row_bottom [expr {$core_top - $bank_height}]
+set core_width [ord::dbu_to_microns [$core dx]]
+set west_column [expr {$core_width - 8 * $bank_width - 4 * $channel - $east_column}]
+utl::info FLW 4 [format "West column %.3f um, east column %.3f um" $west_column $east_column]
 
 set pair 0
 foreach parity {{0 0} {1 0} {0 1} {1 1}} {

@@ -29,6 +29,11 @@ tree, delay cells for hold repair, bank clocks ahead of their registers, the hol
 and wire values), made with the requirements, the plan and the integration notes and
 the records that they cite. H1 was shown not to fail when it was measured.
 
+Rows O1 to O4 came from a review of the release 1.2 outline (the core at 52% of release
+1.1's cell area), made with the requirements, the plan's floorplan and power grid, the
+floorplan scripts and the locked limits. The reviewer recomputed the outline and rebuilt
+the floorplan without logic (pins, banks, taps, stripes and grid) on both outlines.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 11 28 18
@@ -394,3 +399,36 @@ the records that they cite. H1 was shown not to fail when it was measured.
      - low, documentation
      - The notes take the lengths from the scan-shift check of each revision.
      - make scan-shift, own-checks-revb
+   * - O1
+     - On the 186.192 um core the M7 straps, 10.8 um apart from a 2.7 um offset, make 17
+       pairs where the old core had 18. The last VDD strap ends at x 178.6 and the core
+       at 188.4, so the east 9.7 um (the east column, the last bank's east side, stage O)
+       has no M7 pin, against an IR margin of 0.01 points.
+     - high, power
+     - pdn.tcl fits as many pairs as the width holds and centres them (18 pairs, 0.672 um
+       from each edge). M5 straps are also at 2.7 um, after flow-23's worst drop sat on
+       the M1 rails at a channel's edge.
+     - sign-off ir (flow-23 0.590% with 17 pairs; flow-25 and the release run)
+   * - O2
+     - The scheduler stripes moved 1.728 um west while the tap columns stayed. Four tap
+       columns now fall inside stripes, and the stripes opened their whole width in every
+       row that holds a tap, so placement could fill the area to 45.3%, past the 45%
+       limit.
+     - medium, revision B room
+     - In a tap's row the stripe is blocked beside the tap. The highest reachable
+       density is then 42.0%.
+     - check_floorplan.py scheduler keep-out on the placed and routed databases
+   * - O3
+     - The aspect check passed a core within one row of the width over 1.6, so 3,440
+       sites by 431 rows (1.5963:1, 8 sites short) passed, and the west column, a fixed
+       8.272 um, would then have left the east column 32 sites of rows.
+     - low, check
+     - The check holds the width within one site of 1.6 times the height, and the west
+       column is derived from the core width.
+     - check_floorplan.py aspect ratio
+   * - O4
+     - The plan's RTL freeze section, the README and the integration notes still gave the
+       old outline and the 23,410 um2 limit.
+     - low, documentation
+     - All three give the release 1.2 outline.
+     - reading; sign-off goals (die_area_um2 at most 23,010)

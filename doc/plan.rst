@@ -441,12 +441,35 @@ core area                                      25,467 um2
 core at 1.6:1, long side east-west             202 x 126 um
 =============================================  =================
 
-The flow sizes the core from the synthesized netlist instead, with an allowance for
+The flow sized the core from the synthesized netlist instead, with an allowance for
 the scan flops, the clock tree and the repair buffers that placement and routing add.
-The floorplan is a core of 187.92 x 117.45 um (22,071 um2, 3,480 sites by 435 rows)
-inside a die of 192.24 x 121.77 um, which leaves a 2.16 um margin for the pins. It
-was checked against the cell area of the first routed run and fixed at RTL freeze
-(see RTL freeze below).
+That outline (core 187.92 x 117.45 um, die 192.24 x 121.77 um) was fixed at RTL freeze
+and served releases 1.0 and 1.1 (see RTL freeze below).
+
+Release 1.1 took 157 um2 of hold buffers out, and flow-22 routed 5,430 um2 of cells in
+that core, 50.1%. The outline of release 1.2 is derived again from that cell area. A
+row is 0.27 um and a site 0.054 um, so the height is a whole number of rows and the
+width a whole number of sites.
+
+=================================================  ==============================
+item                                               value
+=================================================  ==============================
+standard-cell area of flow-22 (measure.py)         5,430 um2
+core less macros at 52%, 5,430 / 0.52              10,442 um2
+core area with 8 banks of 1,404.5 um2              21,678 um2
+height at 1.6:1, (21,678 / 1.6) ^ 0.5              116.40 um
+rows, 116.40 / 0.27 rounded                        431 (116.37 um)
+width, 1.6 x 116.37                                186.192 um (3,448 sites)
+core area                                          21,667 um2
+utilization at flow-22's cell area                 52.06%
+die, with the 2.16 um pin margin on each side      190.512 x 120.69 um, 22,993 um2
+=================================================  ==============================
+
+The width is exactly 1.6 times the height. One row more (432 rows, 3,456 sites) gives a
+die of 23,097 um2, above the 23,010 um2 that the specification's limits allow, and
+51.6% utilization. One row less gives 52.6%, which leaves the 0.5 point tolerance no
+room for the cells that repair adds. The flow sets the outline in flow/config.mk, and
+scripts/check_floorplan.py holds the core to 1.6:1 within one site or one row.
 
 Macros
 ------
@@ -463,23 +486,27 @@ stand back to back, where the banks have no pins. Each bank keeps a 2 um halo.
 ==============================================  ==========
 item                                            width (um)
 ==============================================  ==========
-west column                                     10.0
+west column                                     8.272
 bank row, 8 x 16.72 + 4 x 10                    173.76
 east column                                     4.16
-core width                                      187.92
+core width                                      186.192
 ==============================================  ==========
 
-The columns beside the row are what the width leaves once the row is placed, and
-they hold little logic. The bank row is 84 um high, which leaves a south band of
-33.45 um across the whole width. No region is fixed for the logic, and the placer
-pulls each group toward its pins and banks. We expect stages A and F at the west end
-of the band beside the request pins, the tag sub-arrays next to them, the scheduler
-in the centre at the mouths of the first two channels, the miss controller and fill
-register beside the south pins, and the crossbar and stage O at the east end. The
-ring node and its crossings sit at the northwest, below the ring pins.
+The bank row is fixed by the banks and the channels, so the 1.7 um that the narrower
+core takes off comes out of the columns. The east column keeps its 4.16 um, which is
+2.16 um of rows past the halo (40 sites). Narrower, it would leave rows of a few sites,
+too short for a tap and a cell. The west column takes the rest and has 6.27 um of rows
+past the halo. The columns hold little logic. The bank row is 84 um high, which leaves
+a south band of 32.37 um across the whole width (33.45 um before). No region is fixed
+for the logic, and the placer pulls each group toward its pins and banks. We expect
+stages A and F at the west end of the band beside the request pins, the tag
+sub-arrays next to them, the scheduler in the centre at the mouths of the first two
+channels, the miss controller and fill register beside the south pins, and the
+crossbar and stage O at the east end. The ring node and its crossings sit at the
+northwest, below the ring pins.
 
 The scheduler area, from the first bank's east edge to the fourth bank's west edge
-and 16 um deep below the row's halo, is kept below 45% density so that revision B's
+and 16 um deep below the row's halo (half the south band), is kept below 45% density so that revision B's
 gates and flops place beside it. The placers treat a partial blockage as a full one,
 so the limit is built from upright stripes of full blockage, 22 sites in every 40.
 The stripes are removed before fill, because filler cells kept out of them would
@@ -491,16 +518,21 @@ Pins
 ===========  =========================================  ======  ======  ==========
 edge         interface                                  pins    layer   pitch (um)
 ===========  =========================================  ======  ======  ==========
-west         request                                    205     M4      0.57
-east         texel                                      292     M4, M6  0.40
-south        line request and fill                      299     M5      0.61
+west         request                                    205     M4      0.568
+east         texel                                      292     M4, M6  0.399
+south        line request and fill                      299     M5      0.603
 north        scan (33) and ring (70), west end          103     M5      0.15, 0.16
 southwest    clk, rst_n                                 2       M5
 ===========  =========================================  ======  ======  ==========
 
+The west and east groups span the core's height (116.37 um) and the south group the
+core's width less its first 6 um (180.19 um). On the shorter core every pitch is under
+1% tighter than before (west 0.57, east 0.40, south 0.61 um). The east edge stays the
+densest, and 0.399 um is still eight M4 tracks (0.048 um) or six M6 tracks (0.064 um).
+The north spans do not depend on the outline.
+
 Each group is spread evenly along its span in bus order. On the west edge lane 0
-sits below the handshake pins and lane 1 above them. The east edge is the densest,
-and 0.40 um is about eight M4 tracks. East pins beside the bank row are on M6, which
+sits below the handshake pins and lane 1 above them. East pins beside the bank row are on M6, which
 crosses the banks, and the rest on M4. The banks fill the north edge, so the scan and
 ring pins take its first 17 um, about three M5 tracks apart, and reach the west
 column over the first bank on M5. The clock pin sits at the southwest corner, where
@@ -597,7 +629,7 @@ Power grid
 layer                  width (um)  pitch (um)  role
 =====================  ==========  ==========  ================================
 M1, M2                 0.018       0.54        followpins on every row
-M5                     0.12        5.4         straps over the core
+M5                     0.12        2.7         straps over the core
 M5 over the banks      0.12        2.7         cross every M4 rail of a bank
 M6                     0.288       5.4         straps over the core
 M7                     0.544       10.8        straps, the block's supply pins
@@ -606,14 +638,27 @@ M7                     0.544       10.8        straps, the block's supply pins
 The M6 to M7 vias use a 78 nm cut pitch, because the default arrays put cuts closer
 than the deck allows.
 
+The M7 straps are the block's pins, so every part of the core must lie within half a
+pitch of one. pdn.tcl places as many pairs as the core width holds and centres them:
+18 pairs on the 186.192 um core, 0.672 um from each edge. Release 1.1 started them 2.7 um
+from the west edge, which on the narrower core left the east 9.7 um without a pin
+(flow-23, design review O1).
+
+Most of the static drop is along the M1 and M2 rails between two M5 straps, because
+those rails are 18 nm wide. In flow-23, with M5 at 5.4 um, the worst node was a cell on
+the rail at the south-west corner of a channel, 4.13 mV (0.590%) down. M5 is therefore at
+2.7 um, which halves the longest rail run. A relative comparison on flow-23's placement
+(analyze_power_grid, uniform activity) gave about half the worst drop with M5 at 2.7 um and
+3% less with M7 at 5.4 um, so M7 keeps its pitch. The extra M5 straps take about 7% of
+the M5 tracks, a layer that global route used to 15%.
+
 Static IR drop is held to 2% of the supply on each rail, taking 4 mW per SRAM
 (32 mW for the eight banks, an estimate from the abstract model) and the logic power
-from the workload run's activity. On the first routed block the sign-off measures
-0.57% at 63.3 mW (runs/flow-12). The SRAM power is the 4 mW figure, not a model of
-the bank, so this is an estimate. The limit counts from the block's M7 pins.
+from the workload run's activity. The limit counts from the block's M7 pins.
 Enif-TC is one level of the GPU hierarchy, and the drop of the top-level grid down to
 those pins adds to ours. Of the 2% the block takes 0.6% and the top level 1.4% (see
-doc/integration.rst).
+doc/integration.rst), and the sign-off's limit is the block's 0.6%. The SRAM power is the
+4 mW figure, not a model of the bank, so every measured drop is an estimate.
 
 
 Revision B
@@ -1160,6 +1205,7 @@ The outline is fixed from the routed cell area of flow-12: 5,649 um2 of standard
 over a core of 187.92 x 117.45 um (22,071 um2) less 11,236 um2 of banks gives 52.1%
 utilization, measured by scripts/measure.py. At 52.0% exactly the core would be
 5,649 / 0.52 + 11,236 = 22,100 um2, inside one placement site of the present outline,
-so the outline stands: core 22,071 um2, die 192.24 x 121.77 um = 23,409 um2 at 1.6:1.
-The specification's limits hold it as a die area of at most 23,410 um2, and the cell
-bar is twice the corrected planned size of 37,600 cells at synthesis (75,200).
+so the outline stood for releases 1.0 and 1.1: core 22,071 um2, die 192.24 x 121.77 um =
+23,409 um2 at 1.6:1. Release 1.2 derives it again from release 1.1's cell area (see
+Outline), and the specification's limits now hold the die to at most 23,010 um2. The
+cell bar is twice the corrected planned size of 37,600 cells at synthesis (75,200).

@@ -59,3 +59,7 @@ rc-02,2026-12-22,15708ed+,wire estimates,,,,,,,,rc_compare.tcl grt and adopted w
 flow-22,2026-12-22,0925bc8,signoff,16.0,0.0,4.1,0,0,5300,38665,make signoff from a clean checkout at 8 threads (82 min for both revisions): HB delay cells; set_rc.tcl with a 7 ps hold margin; scan order after the tree; bank clock buffers; 666 hold cells at the tree stage 687 at global route 694 final (70.8 um2; scan 83 ports 472 SRAM 2 other 109 at the tree stage); ECO added 7 hold 4 slew; SIGNOFF FAIL on record only (cell area and wire length against release 1.0's signoff.csv); --record then SIGNOFF PASS; own checks pass; power 63.13 mW; IR 0.58%
 revb-b4,2026-12-22,0925bc8,signoff,12.7,0.0,4.1,0,0,5304,38696,revision B in the same run with the ECO scripts unchanged: 32 patch cells; t_replay on t_collide's leaf and after it in chain 6 (370 flops); incremental route of 85 nets 0 violations no DRT-1231; SIGNOFF FAIL on record only; --record then SIGNOFF PASS; 32 added 0 moved; saving exactly 1; own checks pass
 release-1.1,2026-12-22,9f3a85f,signoff,16.0,0.0,4.1,0,0,5300,38665,make signoff then make handoff from a clean checkout at 8 flow threads: 87 min and 9 min; SIGNOFF PASS for enif_tc (30 passed) and enif_tc_revb (31 passed); own checks pass for both (694 hold cells in 70.8 um2); databases byte-identical to flow-22 and revb-b4; hand-off netlist LEF and Liberty identical to flow-22's; every hand-off check passed; signoff run --release gives SIGNOFF PASS for both
+flow-23,2026-12-22,990233c,signoff,-13.2,-15.7,4.5,0,0,5317,38828,first run on the release 1.2 outline (core 186.192 x 116.37 um) with release 1.1's grid at 8 threads; global route no overflow 26.9% usage setup +4.2 ps; 818 hold cells in 83.5 um2; SIGNOFF FAIL on setup (-13.2 ps at SS request_input.skid_valid to stage_f lane_fields; the ECO's +9.8 ps lost in the route of its 41 nets) clock-pin slew at TT (72.1 ps at stage_output.x_texel[10] 40.8 um from its leaf buffer) and record; IR 0.590% with the east 9.7 um lacking M7; utilization 52.21%; measure.py skew 77.7 ps
+flow-24a,2026-12-22,990233c+,global route,0.3,0.0,7.2,0,,,,side run at 3 threads with M5 straps at 2.7 um only: global route no overflow 27.2% usage (M5 15.1%); 807 and 15 hold cells; stopped in detailed route when the M7 gap and the design review's stripe finding came in
+flow-24,2026-12-22,990233c+,global route,0.0,0.0,7.0,0,,,,M5 at 2.7 um; 18 M7 pairs centred; stripes blocked beside taps; west column derived: global route no overflow 27.6% usage; three registers 42 to 47 um from their leaf buffers at the tree stage; stopped in detailed route for the clock and setup fixes of flow-25
+revb-b5,2026-12-22,990233c,signoff,-23.0,,3.9,0,0,5321,,revision B by its unchanged ECO scripts on flow-23: 32 patch cells and 89 nets routed; frozen macros and grid pass; SIGNOFF FAIL on the slack and clock slew inherited from flow-23 and record; saving exactly 1

@@ -96,6 +96,13 @@ says = "failed: slvt_share_pct"
 needs = ["build/flow/results/asap7/enif_tc/base/6_final.odb"]
 
 [[fault]]
+name = "outline_release_1_1"
+build = "openroad -no_splash -exit tests/faults/outline_release_1_1.tcl"
+command = "make measure MEASURE_FLAGS='--only utilization'"
+says = "failed: utilization_pct"
+needs = ["build/flow/results/asap7/enif_tc/base/6_final.odb"]
+
+[[fault]]
 name = "hold_flood"
 build = "openroad -no_splash -exit tests/faults/hold_flood.tcl"
 command = "make hold-cells"

@@ -147,7 +147,10 @@ The register map is in doc/interface.rst.
 Pins
 ====
 
-The die is 192.24 x 121.77 um around a 187.92 x 117.45 um core. Pins sit on the die edge, each interface on its own edge and in bus order.
+The die is 190.512 x 120.69 um around a 186.192 x 116.37 um core. Release 1.2 shrank the
+outline from release 1.1's 192.24 x 121.77 um die, so the top level must take the new LEF
+abstract and GDS of each revision, and place the instances on the new pitch. Pins sit on
+the die edge, each interface on its own edge and in bus order.
 
 =========  ====================================  ======  =======
 edge       interface                             pins    layer
@@ -159,9 +162,11 @@ north      scan and ring, first 17 um            103     M5
 southwest  clk and rst_n, within 3 um of corner  2       M5
 =========  ====================================  ======  =======
 
-The outline was fixed at RTL freeze, and the pins are spread evenly along their
-spans from it, so the pin positions of the final database stand. They are not yet
-part of the locked limits.
+Each group is spread evenly along its span, so every pin keeps its edge and its order
+from release 1.1 and moves along the edge by under 1% of the span. The west and east
+groups span the core's height, the south group runs from 6 um east of the core's west
+edge to its east edge, and the north groups take the first 17 um of the north edge, as
+before. The positions of the final database are in the LEF abstract of each revision.
 
 
 Scan

@@ -79,7 +79,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # rc-01 found the placement estimate of hold slack at FF within 7 ps of the extraction at 95%
 # of the endpoints under 40 ps (median error 0), and the ECO stage repairs the rest on the
-# extraction with its own 4 ps margin.
+# extraction with its own 6 ps margin.
 export HOLD_SLACK_MARGIN = 7
 # flow-23 met setup by +4.2 ps on global-route wires and missed it by 12.0 ps on the extraction
 # of the routed database, on the request paths into stage F. Repair after the tree and at

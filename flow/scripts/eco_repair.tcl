@@ -37,8 +37,11 @@ foreach inst [$block getInsts] {
 }
 set pins_before [connections $block]
 
-set setup_margin 5
-set hold_margin 4
+# The sign-off asks +10 ps of setup and +4 ps of hold. The route of the touched nets moves
+# both: in flow-25 setup fell 0.2 ps and hold 0.9 ps from this stage's estimate to the
+# sign-off, and in flow-23 setup fell 23 ps. The margins leave 3 and 2 ps for that.
+set setup_margin 13
+set hold_margin 6
 
 # SPARE HOLD BUFFERS
 # The hold repair after the clock tree worked on placement estimates with a 10 ps margin,

@@ -405,8 +405,9 @@ set after_patch [figures]
 # Untouched nets keep the extracted parasitics of revision A, so slew, setup and hold are
 # repaired on them as sign-off sees them. The patched nets have no wires yet and are
 # judged again after routing.
-set setup_margin 5
-set hold_margin 4
+# The same margins as revision A's ECO stage, for the same route of touched nets.
+set setup_margin 13
+set hold_margin 6
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin

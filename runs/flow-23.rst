@@ -72,6 +72,21 @@ router violations, DRC        0, 0                0, 0
 
 Power and IR drop are estimates, since they rest on the 4 mW taken for each bank.
 
+The narrowed utilization check on release 1.1
+----------------------------------------------
+
+The tolerance of scripts/measure.py and of the routed floorplan check is now 0.5 points.
+Release 1.1 was rebuilt with ``make gds`` from a clean checkout of 8d4d860 on 4 flow
+threads, and its 6_final.odb came out byte-identical to flow-22's (SHA-1 44110cf9). Both
+checks fail on it::
+
+  FIGURE utilization_pct 50.1 FAIL (target 52 +- 0.5, 5430 um2 of cells over 22071 - 11236 um2)
+  FAIL utilization: 50.12% = 5430 um2 of cells / (22071 - 11236) um2, target 52 +- 0.5 after routing
+
+The sign-off's faults check repeats this on every run. The fault outline_release_1_1 sets
+release 1.1's core and die on a copy of the final database, and measure.py then reads
+50.3% and fails.
+
 What followed
 -------------
 
@@ -90,5 +105,8 @@ Every cause went into one run, flow-25:
   once the stripes moved against the tap columns. The stripes are now blocked beside a tap
   in its row as well.
 
-flow-24, the grid changes alone, was stopped in detailed route when the clock and setup
-causes were found, and its results were not used.
+Two side runs came first. flow-24a (M5 at 2.7 um alone, 3 threads) and flow-24 (the grid,
+stripe and column changes) both routed globally without overflow. Both were stopped in
+detailed route, flow-24a when the review's findings came in and flow-24 when the clock and
+setup causes were found. On flow-24's tree three registers were still 42 to 47 um from
+their leaf buffers. Neither was used further.

@@ -63,3 +63,5 @@ flow-23,2026-12-22,990233c,signoff,-13.2,-15.7,4.5,0,0,5317,38828,first run on t
 flow-24a,2026-12-22,990233c+,global route,0.3,0.0,7.2,0,,,,side run at 3 threads with M5 straps at 2.7 um only: global route no overflow 27.2% usage (M5 15.1%); 807 and 15 hold cells; stopped in detailed route when the M7 gap and the design review's stripe finding came in
 flow-24,2026-12-22,990233c+,global route,0.0,0.0,7.0,0,,,,M5 at 2.7 um; 18 M7 pairs centred; stripes blocked beside taps; west column derived: global route no overflow 27.6% usage; three registers 42 to 47 um from their leaf buffers at the tree stage; stopped in detailed route for the clock and setup fixes of flow-25
 revb-b5,2026-12-22,990233c,signoff,-23.0,,3.9,0,0,5321,,revision B by its unchanged ECO scripts on flow-23: 32 patch cells and 89 nets routed; frozen macros and grid pass; SIGNOFF FAIL on the slack and clock slew inherited from flow-23 and record; saving exactly 1
+release-1.1-rebuild,2026-12-22,8d4d860,gds,,,,0,,5300,38665,make gds from a clean checkout at 4 threads: 6_final.odb byte-identical to flow-22 (SHA-1 44110cf9); measure.py with the 0.5 point tolerance reads 50.1% and fails; check_floorplan.py 50.12% fails
+flow-25,2026-12-22,92d6b42,signoff,8.9,0.0,3.2,0,0,5325,38817,release 1.2 outline with M5 straps at 2.7 um; 18 M7 pairs centred; leaf buffers legalized before the far-register test; SETUP_SLACK_MARGIN 15; clean checkout at 8 threads; global route no overflow 27.65% setup +15.7 ps; 789 hold cells to global route and 802 final (81.9 um2); ECO from +2.4 to +9.0 ps setup and -4.8 to +4.1 ps hold; SIGNOFF PASS (30 passed) but setup +8.85 and hold +3.22 ps under the release's +10 and +4; IR 0.303%; clock-pin slew 33.2 ps; utilization 52.29%; power 63.31 mW; revision B stopped

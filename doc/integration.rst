@@ -23,12 +23,12 @@ ring_clk      200 MHz     asynchronous to clk, enters on the north edge
 The block has no divided or generated clocks. The clk tree inside the block is built
 to at most 350 ps insertion delay and 80 ps skew, to match the address unit and the
 filter, which clock their side of the request and texel ports at the same delay. In
-flow-22, the run of revision A that release 1.1 ships, the latest clk register is at
-289.0 ps at SS and the mean 256.8 ps (scripts/measure.py), and the sign-off's skew is
-50.9 ps. The banks clock about 10 ps ahead of the mean register at FF on purpose, because
+flow-26, the run of revision A that release 1.2 ships, the latest clk register is at
+294.8 ps at SS and the mean 257.7 ps (scripts/measure.py), and the sign-off's skew is
+61.0 ps. The banks clock about 10 ps ahead of the mean register at FF on purpose, because
 their inputs hold for 50 ps. The top level
 balances its neighbours to the mean arrival at the block's port registers, which the
-hand-off SDC gives per corner (240.1 ps at SS, 183.7 ps at TT, 153.8 ps at FF for clk),
+hand-off SDC gives per corner (240.9 ps at SS, 186.3 ps at TT, 157.3 ps at FF for clk),
 and counts its own skew to those neighbours inside the port budgets below. In shift
 mode both clocks run at 100 MHz.
 
@@ -77,20 +77,20 @@ the neighbours should know.
 - req_ready, tex_valid, mem_req_valid and ring_out_valid pass one AND gate with the
   synchronized reset after their flop.
 
-The slack left inside the block on each interface in flow-22, with the project's
+The slack left inside the block on each interface in flow-26, with the project's
 constraints on the routed netlist and its SPEF (``make handoff``, runs/handoff-a.rst), is
-as follows. The worst is mem_req_ready into the advance logic. Release 1.1 puts a delay
-cell on most input paths, which the setup figures of the inputs pay for.
+as follows. The worst is mem_req_ready into the advance logic. A delay cell sits on most
+input paths for hold, which the setup figures of the inputs pay for.
 
 ===========================  ===============  ===============
 interface                    setup at SS      hold at FF
 ===========================  ===============  ===============
-request inputs               +404.3 ps        +7.0 ps
-texel outputs                +277.4 ps        +40.3 ps
-line request and fill in     +16.0 ps         +17.8 ps
-line request out             +179.2 ps        +74.6 ps
-ring inputs                  +2769.8 ps       +33.2 ps
-ring outputs                 +2790.1 ps       +44.0 ps
+request inputs               +406.7 ps        +8.3 ps
+texel outputs                +210.0 ps        +35.4 ps
+line request and fill in     +25.9 ps         +13.3 ps
+line request out             +220.3 ps        +73.1 ps
+ring inputs                  +2775.2 ps       +29.7 ps
+ring outputs                 +2765.3 ps       +46.1 ps
 ===========================  ===============  ===============
 
 
@@ -187,16 +187,15 @@ order of every chain is written to scan_chains.txt beside the routed database.
 Power
 =====
 
-VDD and VSS are brought out as M7 straps (0.544 um wide, 10.8 um pitch) over the
-whole block, to be fed from above by the shader core's grid. Static IR drop inside
-the block is held to 2% of the supply on each rail, measured from those M7 pins, with
-4 mW taken for each of the eight SRAMs. The drop of the GPU grid down to the pins
-adds to this figure, so the 2% per rail is shared between the two levels. The block's
-share is 0.6% and the top level's 1.4% down to the block's M7 pins. The sign-off's limit
-file holds the block to the whole 2%, and the sign-off command refuses a tighter figure
-beside it, so the share is held by reading the measured figure, which we report with
-each hand-off. flow-22 drops 0.58% (4.1 mV) at 63.1 mW on the workload run, an estimate
-that rests on the 4 mW taken for each bank.
+VDD and VSS are brought out as M7 straps over the whole block, 0.544 um wide, in 18 pairs
+10.8 um apart and centred on the core (0.672 um from each core edge), to be fed from above
+by the shader core's grid. The straps moved with the release 1.2 outline, so the top
+level's grid must meet them at their new places, which the LEF abstract gives. Static IR
+drop is limited to 2% of the supply on each rail, and the drop of the GPU grid down to the
+block's M7 pins adds to the block's own. The block's share is 0.6% and the top level's
+1.4%. The sign-off holds the block to its 0.6%, measured from the M7 pins with 4 mW taken
+for each of the eight SRAMs. flow-26 drops 0.30% (2.1 mV) at 63.3 mW on the workload run,
+an estimate that rests on the 4 mW taken for each bank.
 
 
 Revisions
@@ -273,12 +272,14 @@ both SDCs take the func figures.
 ======  ==============  ===================
 corner  clk mean (ps)   ring_clk mean (ps)
 ======  ==============  ===================
-SS      240.1           103.2
-TT      183.7           78.0
-FF      153.8           64.8
+SS      240.9           123.2
+TT      186.3           91.9
+FF      157.3           75.3
 ======  ==============  ===================
 
-These figures are from ``make handoff`` on flow-22's database. The project's own
+These figures are from ``make handoff`` on flow-26's database. The ring_clk arrivals are
+11 to 20 ps later than in release 1.1 on the new placement, and the clk arrivals 1 to 4 ps
+later. We did not trace the ring_clk change to a cause. The project's own
 constraints name a reference register instead, a register clocked near the mean. On
 release 1.0's database the block's sign-off slacks on the ports came out 16.5 ps (SS) and
 10.0 ps (FF) tighter on inputs and looser on outputs than under the hand-off SDC, and input

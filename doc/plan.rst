@@ -361,29 +361,35 @@ Worst paths of the routed block
 -------------------------------
 
 ``make worst-paths`` reports the worst path of each budgeted group at SS on the final
-database with the sign-off's extracted parasitics. The figures below are from flow-22,
-the first full run of release 1.1 (commit 0925bc8), whose sign-off gives +16.0 ps of
-setup slack over all paths. Release 1.0's figures (flow-21) are given beside them.
+database with the sign-off's extracted parasitics. The figures below are from flow-26,
+revision A of release 1.2 on its outline, whose sign-off gives +17.6 ps of setup slack
+over all paths. Release 1.1's figures (flow-22) are given beside them.
 
 =====================================  =========  =========  ======================================
-group                                  flow-22    flow-21    budget it is held to
+group                                  flow-26    flow-22    budget it is held to
 =====================================  =========  =========  ======================================
-issue loop to bank enables and words   +201.9 ps  +236.8 ps  830 ps of logic and wire (issue loop)
-issue loop to crossbar selects         +489.6 ps  +479.3 ps  830 ps of logic and wire (issue loop)
-issue loop to clock-gate enables       +62.2 ps   +43.6 ps   830 ps, less the gated subtree's delay
-bank read path                         +652.8 ps  +626.4 ps  734 ps after clock-to-data (estimate)
-mem_req_ready into the advance logic   +15.9 ps   +12.3 ps   556 ps inside the block
-ring_clk to clk crossing               +315.7 ps  +301.2 ps  1176 ps bound (set_max_delay)
-clk to ring_clk crossing               +951.1 ps  +959.6 ps  1176 ps bound (set_max_delay)
+issue loop to bank enables and words   +236.4 ps  +201.9 ps  830 ps of logic and wire (issue loop)
+issue loop to crossbar selects         +476.6 ps  +489.6 ps  830 ps of logic and wire (issue loop)
+issue loop to clock-gate enables       +122.3 ps  +62.2 ps   830 ps, less the gated subtree's delay
+bank read path                         +639.0 ps  +652.8 ps  734 ps after clock-to-data (estimate)
+mem_req_ready into the advance logic   +26.4 ps   +15.9 ps   556 ps inside the block
+ring_clk to clk crossing               +136.3 ps  +315.7 ps  1176 ps bound (set_max_delay)
+clk to ring_clk crossing               +957.9 ps  +951.1 ps  1176 ps bound (set_max_delay)
 =====================================  =========  =========  ======================================
 
-Every issue-loop path starts at the same T lane field, which selects the half of lane 1.
-The clock-gate enables keep the least issue-loop margin, because each gate takes its
+The block's worst setup path is none of these. It runs from the skid register's valid
+flop in stage A through the wrap and corner logic of stage F into the F lane fields, and
+the ECO stage holds it at its 13 ps margin (runs/flow-25.rst). The ring-to-core crossing
+lost 179 ps on the new placement, where the counter-clear mask sits further from the
+counters, and keeps 136 ps of its bound.
+
+The issue-loop paths start at the T lane field that selects a lane's half
+(lane_fields[192]) or, into the clock-gate enables, at a T hit flag. The clock-gate enables keep the least issue-loop margin, because each gate takes its
 clock ahead of its registers by the delay of its gated subtree, and since flow-18 the
 gates are fed from the trunk to shorten the insertion delay (runs/cts-insertion.rst).
 Since release 1.1 the banks clock ahead of the registers (runs/cts-09.rst), which the
-bank enables and words pay for and the read path gains. mem_req_ready is the block's worst
-endpoint, as it was in the first placement. The paths through a bank rest on the
+bank enables and words pay for and the read path gains. mem_req_ready is the tightest of the
+budgeted groups, as it was in the first placement. The paths through a bank rest on the
 typical-only SRAM model and are estimates.
 
 Read path
@@ -469,7 +475,12 @@ The width is exactly 1.6 times the height. One row more (432 rows, 3,456 sites) 
 die of 23,097 um2, above the 23,010 um2 that the specification's limits allow, and
 51.6% utilization. One row less gives 52.6%, which leaves the 0.5 point tolerance no
 room for the cells that repair adds. The flow sets the outline in flow/config.mk, and
-scripts/check_floorplan.py holds the core to 1.6:1 within one site or one row.
+scripts/check_floorplan.py holds the core to 1.6:1 within one site.
+
+On this outline revision A routed 5,456 um2 of cells (flow-26), 52.3%, and revision B
+5,461 um2, 52.4%. Both are inside 52% +- 0.5, which scripts/measure.py and the routed
+floorplan check now hold. The 26 um2 over release 1.1 are hold cells and setup repairs
+(runs/flow-25.rst).
 
 Macros
 ------
@@ -600,7 +611,11 @@ extracted wires. The first two work on estimates with a 7 ps margin. On flow-22'
 routed database the placement estimate of FF hold slack in func mode was optimistic by
 at most 4.6 ps at 95% of the endpoints under 40 ps, and the global-route estimate by at
 most 4.5 ps, with median errors under 1 ps (runs/wire-estimates.rst). The ECO stage
-holds a 4 ps margin on the extraction. From the clock tree on, repair may use the RVT delay cells HB1xp67 to
+repairs on the extraction to 6 ps of hold and 13 ps of setup, which leaves 2 and 3 ps
+above the release's +4 and +10 ps for the route of the nets that it touches
+(runs/flow-25.rst). Setup is repaired 15 ps above the clock after the tree and at
+global route, because on the new outline the extraction read 13 to 16 ps less than
+global route on the request paths into stage F. From the clock tree on, repair may use the RVT delay cells HB1xp67 to
 HB4xp67. It takes HB4xp67, which gives the most delay per area (41 ps at FF in 0.102
 um2) and the fewest cells, and at that size the 114 um2 limit allows 1,117 of them.
 Hold repair picks its cell from the least leaky flavour and the other repairs buffer
@@ -1158,8 +1173,8 @@ Results
 -------
 
 Runs and their records are kept in runs/, and the sign-off figures in
-runs/signoff.csv. The figures below are those of release 1.1: revision A is flow-22 and
-revision B is revb-b4 (runs/flow-22.rst, runs/revb-eco.rst). The release run of each
+runs/signoff.csv. The figures below are those of release 1.2: revision A is flow-26 and
+revision B is revb-b6 (runs/flow-25.rst, runs/revb-eco.rst). The release run of each
 release is named in the README. Every figure through a bank rests on the typical-only
 SRAM model and is an estimate.
 
@@ -1169,16 +1184,16 @@ figure                                 revision A        revision B        targe
 bench peak_texels_per_cycle            8                 8                 at least 7.95
 bench hit_latency_cycles               8                 8                 at most 8
 cycles saved per identical pair                          1                 exactly 1
-setup slack, func, slow corner         +16.0 ps          +12.7 ps          0 or more
-hold slack, func, fast corner          +4.1 ps           +4.1 ps           0 or more
-clk skew (sign-off)                    50.9 ps           51.0 ps           80 ps
-clk insertion delay, slow corner       289.0 ps          289.3 ps          350 ps
-clock-pin slew, typical corner         35.6 ps           35.4 ps           60 ps
-static IR drop                         0.58%             0.58%             2% per rail
-utilization                            50.1%             50.2%             52%
-SLVT share                             7.8%              7.8%              35% at most
+setup slack, func, slow corner         +17.6 ps          +19.8 ps          +10 ps or more
+hold slack, func, fast corner          +5.3 ps           +5.8 ps           +4 ps or more
+clk skew (sign-off)                    61.0 ps           58.8 ps           80 ps
+clk insertion delay, slow corner       294.8 ps          293.4 ps          350 ps
+clock-pin slew, typical corner         33.2 ps           33.4 ps           60 ps
+static IR drop                         0.30%             0.30%             0.6% (block share)
+utilization                            52.3%             52.4%             52% +- 0.5
+SLVT share                             7.9%              7.9%              35% at most
 scan chains                            364 to 370 flops  364 to 370 flops  within 10%
-hold-repair cells                      694, 70.8 um2     694, 70.8 um2     1,200 and 114 um2
+hold-repair cells                      815, 83.2 um2     819, 83.6 um2     1,200 and 114 um2
 =====================================  ================  ================  =====================
 
 The first pass to GDS (runs/flow-12) missed the insertion delay (369 ps), the slew limit

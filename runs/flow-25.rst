@@ -82,3 +82,32 @@ Power and IR drop are estimates, since they rest on the 4 mW taken for each bank
 
 Revision B was not judged on this database. Its ECO had started when the margins were
 read, and it was stopped.
+
+flow-26: the ECO stage with the new margins
+-------------------------------------------
+
+``make signoff`` on flow-25's build with eco_repair.tcl and revb_eco.tcl of 0fbec4d, so
+the ECO stage ran again on the same routed database. It met DRT-1231 on the same pin and
+routed again, as before::
+
+  figure                         before after repair
+  setup, slow (ps)                  2.4       16.2
+  hold, fast (ps)                  -4.8        6.0
+  cells added                                   31
+  cells resized                                  6
+  nets rerouted                                247
+
+  SIGNOFF PASS enif_tc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Setup is +17.6 ps at SS and hold +5.3 ps at FF, so the route of the touched nets took
+1.4 ps of the stage's setup estimate and 0.7 ps of its hold, inside the 3 and 2 ps left
+for it. The other figures are flow-25's within rounding: IR drop 0.303%, clock-pin slew
+33.2 ps, sign-off skew 61.0 ps, power 63.31 mW, standard-cell area 5,326.2 um2,
+utilization 52.3%, and 815 hold cells in 83.2 um2 (13 more than flow-25). The own checks
+passed.
+
+Against release 1.1 (flow-22, whose database the release 1.1 checkout rebuilt byte for
+byte), the power rise of 0.18 mW is 0.14 mW of clock power, from the seven far-register
+leaf buffers, and 0.04 mW of combinational power, from 121 more hold cells and the ECO's
+setup buffers. Sequential, macro and leakage power are unchanged within 0.01 mW
+(``signoff run --only power`` on both databases).

@@ -363,3 +363,40 @@ nets).
 The release run of release 1.1 (clean checkout of 9f3a85f) built revision B's 6_final.odb
 and 6_final.v byte for byte as revb-b4's, and with the recorded figures its sign-off gave
 SIGNOFF PASS for enif_tc_revb, 31 checks passed. The own checks passed.
+
+Release 1.2 (revb-b5, revb-b6)
+------------------------------
+
+revb-b5 ran the ECO scripts of release 1.1 unchanged on flow-23, the first database on the
+new outline. The patch took 32 cells and 89 nets, the frozen check passed and the saving
+stayed at exactly 1. Its sign-off failed on the setup and clock slew that it inherited
+from flow-23 (runs/flow-23.rst), and its hold came to +3.9 ps, under the release's +4 ps.
+
+The new database therefore called for one change, the repair margins. Both ECO stages
+now repair on the extraction to 13 ps of setup and 6 ps of hold instead of 5 and 4,
+because the route of the touched nets moves slack after the stage's own estimate
+(flow-25: 0.2 ps of setup and 0.9 ps of hold in revision A). Nothing else in the scripts
+changed.
+
+revb-b6 ran on flow-26, revision A of release 1.2. The incremental route met DRT-1231 on
+tags.entry_key[2558]/SE, as revision A's ECO stage did on the same database, cleared the
+167 nets within 2.5 um and routed again in six iterations (1,380 down to 0 violations).
+Its table::
+
+  figure                         rev. A patch placed     routed
+  setup, slow (ps)                 17.6    -1174.6       19.8
+  hold, fast (ps)                   5.3        5.3        4.2
+  hold, slow (ps)                   8.6        8.6        7.0
+
+The stage's counts include the filler cells that it takes out and puts back. The
+sign-off's frozen check counts 36 cells added (32 patch cells and 4 repair buffers), 1
+removed, none moved and 262 nets rerouted::
+
+  SIGNOFF PASS enif_tc_revb: 31 passed; not applicable: antenna, rebuilt, levels
+
+Setup is +19.8 ps at SS and hold +5.8 ps at FF, clock-pin slew 33.4 ps at TT, IR drop
+0.303%, and the saving exactly 1 on both measured streams. The own checks pass: scan shift
+(t_replay in chain 6, 370 flops), the four-state reset check on the netlist, utilization
+52.4%, SLVT 7.9%, skew 73.2 ps and latest clk register 293.4 ps, 819 hold cells in
+83.6 um2, the floorplan check (21 of 21), and the macro and supply comparison (8 macros,
+67,164 supply shapes on 2 nets).

@@ -65,3 +65,5 @@ flow-24,2026-12-22,990233c+,global route,0.0,0.0,7.0,0,,,,M5 at 2.7 um; 18 M7 pa
 revb-b5,2026-12-22,990233c,signoff,-23.0,,3.9,0,0,5321,,revision B by its unchanged ECO scripts on flow-23: 32 patch cells and 89 nets routed; frozen macros and grid pass; SIGNOFF FAIL on the slack and clock slew inherited from flow-23 and record; saving exactly 1
 release-1.1-rebuild,2026-12-22,8d4d860,gds,,,,0,,5300,38665,make gds from a clean checkout at 4 threads: 6_final.odb byte-identical to flow-22 (SHA-1 44110cf9); measure.py with the 0.5 point tolerance reads 50.1% and fails; check_floorplan.py 50.12% fails
 flow-25,2026-12-22,92d6b42,signoff,8.9,0.0,3.2,0,0,5325,38817,release 1.2 outline with M5 straps at 2.7 um; 18 M7 pairs centred; leaf buffers legalized before the far-register test; SETUP_SLACK_MARGIN 15; clean checkout at 8 threads; global route no overflow 27.65% setup +15.7 ps; 789 hold cells to global route and 802 final (81.9 um2); ECO from +2.4 to +9.0 ps setup and -4.8 to +4.1 ps hold; SIGNOFF PASS (30 passed) but setup +8.85 and hold +3.22 ps under the release's +10 and +4; IR 0.303%; clock-pin slew 33.2 ps; utilization 52.29%; power 63.31 mW; revision B stopped
+flow-26,2026-12-22,0fbec4d,signoff,17.6,0.0,5.3,0,0,5326,38830,flow-25's routed database (byte-identical) with the ECO stage repairing to 13 ps setup and 6 ps hold: ECO from +2.4 to +16.2 ps setup and -4.8 to +6.0 ps hold in its estimate (31 cells added 6 resized 247 nets rerouted after DRT-1231 on tags.entry_key[2558]); SIGNOFF PASS (30 passed) with setup +17.6 and hold +5.3 ps; IR 0.303%; clock-pin slew 33.2 ps; utilization 52.3%; 815 hold cells in 83.2 um2; power 63.31 mW; the release run of 1.2 rebuilt it byte for byte
+revb-b6,2026-12-22,0fbec4d,signoff,19.8,0.0,5.8,0,0,5331,38865,revision B on flow-26 with the new ECO margins: 32 patch cells; DRT-1231 retry then 0 violations; frozen 36 added 1 removed 0 moved 262 nets; SIGNOFF PASS (31 passed); saving exactly 1; utilization 52.4%; 819 hold cells in 83.6 um2; own checks pass

@@ -291,9 +291,11 @@ constraints.
 Status
 ------
 
-Both revisions' views of release 1.1 were built by its release run's ``make handoff``
-(commit 9f3a85f): revision A's from the database of flow-22 and revision B's from that of
-revb-b4, which the release run rebuilt byte for byte and ``signoff run`` signs off
+Both revisions' views of release 1.2 were built by its release run's ``make handoff``
+(commit 0fbec4d): revision A's from the database of flow-26 and revision B's from that of
+revb-b6, which the release run rebuilt byte for byte and ``signoff run`` signs off
 (SIGNOFF PASS for enif_tc and enif_tc_revb; runs/handoff-a.rst, runs/handoff-b.rst). The
-Liberty models and all timing figures rest on the typical-only SRAM model and are estimates
-until that model is replaced.
+outline, the pin positions and the M7 straps changed from release 1.1, so the top level
+must take the new LEF abstract and GDS of both revisions. The Liberty models and all
+timing figures rest on the typical-only SRAM model and are estimates until that model is
+replaced.

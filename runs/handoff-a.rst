@@ -257,3 +257,37 @@ Not checked
 - Every path through a bank uses its typical view in all three models, and write_timing_model
   drops the 10% derate on it, so those figures are estimates.
 - The netlist was not simulated, and no equivalence check was run against 6_final.v.
+
+Views of flow-26 (release 1.2)
+------------------------------
+
+``make handoff`` on flow-26's database (the ECO rerun of flow-25's build) took 11 minutes for
+both revisions on two threads, and the release run of release 1.2 (clean checkout of
+0fbec4d) built the views again after its ``make signoff``. Every extraction, model and
+check session passed. The outline changed, so the LEF abstract and the GDS replace
+release 1.1's at the top level.
+
+=========================  ==========  =====================================================
+file                       bytes       made by
+=========================  ==========  =====================================================
+enif_tc.gds                59,359,906  copy of 6_final.gds
+enif_tc.lef                146,480     write_abstract_lef -bloat_occupied_layers
+enif_tc.v                  6,529,081   write_verilog without the physical-only cells
+enif_tc.spef               71,629,411  extract_parasitics, SS session, read by every corner
+enif_tc_SS.lib             720,393     write_timing_model, SS session
+enif_tc_FF.lib             718,508     write_timing_model, FF session
+enif_tc_TT.lib             719,141     write_timing_model, TT session
+enif_tc_func_{SS,FF,TT}    5,503 to    scripts/handoff_sdc.tcl
+enif_tc_shift_{SS,FF,TT}   5,520
+=========================  ==========  =====================================================
+
+Mean clock arrivals at the port registers: clk 240.9, 186.3 and 157.3 ps, ring_clk 123.2,
+91.9 and 75.3 ps at SS, TT and FF. The port slacks with the project's constraints and with
+the hand-off SDC differ by the distance of the reference register from the mean, as
+before (16.6 ps at SS and 10.2 ps at FF on clk ports)::
+
+  SS  interface    path      here reference   delta
+      request      max      423.3     406.7    16.6
+      memory_in    max       42.5      25.9    16.6
+  FF  request      min       18.5       8.3    10.2
+      memory_in    min       23.5      13.3    10.2

@@ -22,7 +22,10 @@ the block's IR-drop share of 0.6% itself.
 
 The figures below come from the release run: `make signoff` and then `make handoff` on a
 clean checkout of commit 0fbec4d, with build/ linked to an empty folder, at 8 flow
-threads. RELEASE_RUN_SENTENCE Its revision A database is byte-identical to flow-26's and its
+threads. `make signoff` built revision A from synthesis to GDS, signed it off, ran the own
+checks, built revision B by its ECO on revision A's routed database, and signed that off,
+in 123 minutes while CI and other runs shared the machine, and both sign-offs gave SIGNOFF
+PASS. `signoff run --release` on that build gives SIGNOFF PASS for both as well. Its revision A database is byte-identical to flow-26's and its
 revision B database to revb-b6's (runs/flow-25.rst, runs/revb-eco.rst), so those records
 hold its figures. Commits after 0fbec4d change only documents and records.
 
@@ -37,7 +40,7 @@ hold its figures. Commits after 0fbec4d change only documents and records.
 | ECO stage on the routed database | closed: `make eco` extracts in a session of its own, repairs slew, then setup to 13 ps and hold to 6 ps on that extraction, and routes only the touched nets |
 | Revision A | release run (= flow-26): SIGNOFF PASS, 30 checks passed (frozen, antenna, rebuilt and levels have nothing to judge); own checks pass, the floorplan check on the final database among them |
 | Revision B | release run (= revb-b6): SIGNOFF PASS, 31 checks passed (antenna, rebuilt and levels have nothing to judge); the ECO scripts ran with the new repair margins only; own checks pass, macros and supply shapes unchanged |
-| Hand-off views | built for both revisions by the release run's `make handoff` in build/handoff/a and b, with one SPEF for all corners and Liberty and SDC per corner; views are built, not committed |
+| Hand-off views | built for both revisions by the release run's `make handoff` in build/handoff/a and b (10 minutes), with one SPEF for all corners and Liberty and SDC per corner; views are built, not committed |
 
 What is not done or rests on estimates:
 
@@ -116,9 +119,10 @@ OpenROAD, Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout, Pytho
 | `make signoff` | both revisions to GDS, the full `signoff run` of each and the own checks |
 | `make handoff` | GDS, LEF, netlist, one SPEF, Liberty per corner and SDC per mode and corner, in `build/handoff/a` and `b` |
 
-On this machine (15 cores, 47 GB) the release run's `make signoff` took 87 minutes at the
-default 8 flow threads (detailed route 25 minutes and about 16 GB of memory), and `make
-handoff` 9 minutes. Runs repeat byte for byte at a fixed thread count (FLOW_CORES).
+On this machine (15 cores, 47 GB) `make signoff` takes about 90 minutes at the default 8
+flow threads when it has the machine to itself (release 1.1: 87 minutes; detailed route 25
+to 30 minutes and about 16 GB of memory), and `make handoff` about 11 minutes. The release
+1.2 run took 123 minutes beside other runs. Runs repeat byte for byte at a fixed thread count (FLOW_CORES).
 
 CI (`.ci/run`) compares the committed vectors of both revisions with a fresh run of the model, runs lock, design,
 bench, coverage and mutants for revision A and lock, design, bench and mutants for revision B, runs the flow through

@@ -107,7 +107,8 @@ utilization 52.3%, and 815 hold cells in 83.2 um2 (13 more than flow-25). The ow
 passed.
 
 Against release 1.1 (flow-22, whose database the release 1.1 checkout rebuilt byte for
-byte), the power rise of 0.18 mW is 0.14 mW of clock power, from the seven far-register
-leaf buffers, and 0.04 mW of combinational power, from 121 more hold cells and the ECO's
-setup buffers. Sequential, macro and leakage power are unchanged within 0.01 mW
-(``signoff run --only power`` on both databases).
+byte), the power rise of 0.18 mW is 0.14 mW of clock power and 0.04 mW of combinational
+power. Sequential, macro and leakage power are unchanged within 0.01 mW (``signoff run
+--only power`` on both databases). The new tree has seven far-register leaf buffers, and
+the block 121 more hold cells and the ECO's setup repairs. We did not split the clock
+power by buffer.

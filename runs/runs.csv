@@ -67,4 +67,4 @@ release-1.1-rebuild,2026-12-22,8d4d860,gds,,,,0,,5300,38665,make gds from a clea
 flow-25,2026-12-22,92d6b42,signoff,8.9,0.0,3.2,0,0,5325,38817,release 1.2 outline with M5 straps at 2.7 um; 18 M7 pairs centred; leaf buffers legalized before the far-register test; SETUP_SLACK_MARGIN 15; clean checkout at 8 threads; global route no overflow 27.65% setup +15.7 ps; 789 hold cells to global route and 802 final (81.9 um2); ECO from +2.4 to +9.0 ps setup and -4.8 to +4.1 ps hold; SIGNOFF PASS (30 passed) but setup +8.85 and hold +3.22 ps under the release's +10 and +4; IR 0.303%; clock-pin slew 33.2 ps; utilization 52.29%; power 63.31 mW; revision B stopped
 flow-26,2026-12-22,0fbec4d,signoff,17.6,0.0,5.3,0,0,5326,38830,flow-25's routed database (byte-identical) with the ECO stage repairing to 13 ps setup and 6 ps hold: ECO from +2.4 to +16.2 ps setup and -4.8 to +6.0 ps hold in its estimate (31 cells added 6 resized 247 nets rerouted after DRT-1231 on tags.entry_key[2558]); SIGNOFF PASS (30 passed) with setup +17.6 and hold +5.3 ps; IR 0.303%; clock-pin slew 33.2 ps; utilization 52.3%; 815 hold cells in 83.2 um2; power 63.31 mW; the release run of 1.2 rebuilt it byte for byte
 revb-b6,2026-12-22,0fbec4d,signoff,19.8,0.0,5.8,0,0,5331,38865,revision B on flow-26 with the new ECO margins: 32 patch cells; DRT-1231 retry then 0 violations; frozen 36 added 1 removed 0 moved 262 nets; SIGNOFF PASS (31 passed); saving exactly 1; utilization 52.4%; 819 hold cells in 83.6 um2; own checks pass
-release-1.2,2026-12-22,0fbec4d,signoff,17.6,0.0,5.3,0,0,5326,38830,make signoff then make handoff from a clean checkout at 8 flow threads: 123 min beside other runs and 10 min; SIGNOFF PASS for enif_tc (30 passed) and enif_tc_revb (31 passed); own checks pass for both; databases byte-identical to flow-26 and revb-b6; hand-off netlist LEF and Liberty identical to flow-26's and revb-b6's; every hand-off check passed; runs/signoff.csv recorded from this build; signoff run --release gives SIGNOFF PASS for enif_tc
+release-1.2,2026-12-22,0fbec4d,signoff,17.6,0.0,5.3,0,0,5326,38830,make signoff then make handoff from a clean checkout at 8 flow threads: 123 min beside other runs and 10 min; SIGNOFF PASS for enif_tc (30 passed) and enif_tc_revb (31 passed); own checks pass for both; databases byte-identical to flow-26 and revb-b6; hand-off netlist LEF and Liberty identical to flow-26's and revb-b6's; every hand-off check passed; runs/signoff.csv recorded from this build; signoff run --release gives SIGNOFF PASS for enif_tc and enif_tc_revb

@@ -50,9 +50,10 @@ What is not done or rests on estimates:
   early on purpose: 72.7 ps against the 80 ps limit, while the sign-off's skew is 61.0 ps.
   Both rose from release 1.1 (66.6 and 50.9 ps) on the new placement.
 - Power rose by 0.18 mW to 63.31 mW and standard-cell area by 26 um2 to 5,326 um2 over
-  release 1.1. Clock power takes 0.14 mW of the rise (seven far-register leaf buffers where
-  release 1.1 had four) and the rest goes to 121 more hold cells and the ECO stage's
-  setup repairs (runs/flow-25.rst).
+  release 1.1. Clock power takes 0.14 mW of the rise and combinational power 0.04 mW. The
+  tree has seven far-register leaf buffers (flow-23 had four), and there are 121 more hold
+  cells and the ECO stage's setup repairs, but the clock power was not split further
+  (runs/flow-25.rst).
 - 6 of the 815 hold cells are counted spare on the extracted wires and stay, because
   removing buffers crashed OpenROAD in release 1.0 (runs/eco-stage.rst).
 - One mutant, which no stimulus can reach, survives in each revision's mutants run (96.7%

@@ -29,6 +29,9 @@ if {$sdc_mode eq "func"} {
   # does not size its tree for the functional clock.
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
+  # Into the ring-domain scan flops the crossings' one-period bound below would apply instead,
+  # counted from the clk arrival at the port registers, so scan_en gets nine periods there too.
+  set_max_delay [expr {9 * $func_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # DRIVERS AND LOADS

@@ -91,3 +91,7 @@ export SETUP_SLACK_MARGIN = 15
 # The threshold-voltage stage (vt_swap.tcl) after placement and after the tree aims at the
 # same margin. ORFS clears SETUP_SLACK_MARGIN in stages that do not repair, so it has its own.
 export ENIF_VT_MARGIN = 15
+# The neighbours clock their side of the request and texel ports at 350 ps at SS. The
+# registers' mean arrival is brought to it after the tree (cts_post.tcl) and trimmed on the
+# extraction (insertion_trim.tcl).
+export ENIF_INSERTION_PS = 350

@@ -28,9 +28,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/enif_tc/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
 # The clock tree stops the flow when a register's clock pin passes CTS_CLOCK_SLEW_PS at TT on
-# placement estimates (cts_slew_tt.tcl). Sign-off allows 60 ps on extracted wires, and on
-# flow-20 the estimate read 67.0 ps where the extraction gave 85.9 (a ratio of 1.28), so the
-# stage allows 45 ps.
+# placement estimates, with clock wires at the platform's clock resistance (cts_slew_tt.tcl).
+# Sign-off allows 60 ps on extracted wires, and on flow-20 that estimate read 67.0 ps where
+# the extraction gave 85.9 (a ratio of 1.28), so the stage allows 45 ps.
 CTS_CLOCK_SLEW_PS ?= 45
 
 # STAGE INPUTS
@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS = flow/scripts/set_rc.tcl flow/scripts/pins.tcl flow/scripts/sc
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/place_post.tcl flow/scripts/vt_swap.tcl
 CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/vt_swap.tcl flow/scripts/cts_slew_tt.tcl \
   flow/scripts/scan_reorder.tcl
-ECO_INPUTS = $(sort $(wildcard flow/scripts/eco_*.tcl)) flow/scripts/vt_swap.tcl constraints/enif_tc_950_func.sdc constraints/enif_tc_common.sdc
+ECO_INPUTS = $(sort $(wildcard flow/scripts/eco_*.tcl)) flow/scripts/vt_swap.tcl flow/scripts/insertion_trim.tcl constraints/enif_tc_950_func.sdc constraints/enif_tc_common.sdc
 
 SYNTH_HASH := $(call flow_hash,$(FLOW_VARIANT) $(FLOW_DONT_USE) $(FLOW_RTL),$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(call flow_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))

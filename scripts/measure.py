@@ -11,7 +11,8 @@ DEFAULT_DATABASE = "build/flow/results/asap7/enif_tc/base/6_final.odb"
 UTILIZATION_TARGET = 52.0
 SLVT_LIMIT = 35.0
 SKEW_LIMIT = 80.0
-INSERTION_LIMIT = 350.0
+INSERTION_TARGET = 350.0
+INSERTION_TOLERANCE = 10.0
 ROOT_FANOUT = 8  # before clock tree synthesis the clk port drives every sink and clock gate
 
 results = {}
@@ -105,11 +106,13 @@ def measure_clock(design, block, sdc, spef):
     arrivals = tcl(design,
                    "set arrivals {}\n"
                    "foreach pin [all_registers -clock clk -clock_pins] {\n"
-                   "  lappend arrivals [get_property [get_cells -of_objects $pin] ref_name] [get_property $pin arrival_max_rise]\n"
+                   "  lappend arrivals [get_property [get_cells -of_objects $pin] ref_name]"
+                   " [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]\n"
                    "}\n"
                    "set arrivals").split()
-    cells = arrivals[0::2]
-    times = [float(value) for value in arrivals[1::2]]
+    cells = arrivals[0::3]
+    times = [float(value) for value in arrivals[1::3]]
+    early = [float(value) for value in arrivals[2::3]]
     if not times:
         raise RuntimeError("no clock pins on clk")
     banks = sum(1 for cell in cells if cell.startswith("fakeram"))
@@ -118,12 +121,17 @@ def measure_clock(design, block, sdc, spef):
 
     where = f"{len(times)} clk sinks, slow corner, {parasitics}"
     skew = max(times) - min(times)
-    insertion = max(times)
     figure("clock_skew_ps", skew, skew <= SKEW_LIMIT,
            f"limit {SKEW_LIMIT:.0f}, latest minus earliest arrival, {where}")
-    figure("clock_insertion_ps", insertion, insertion <= INSERTION_LIMIT,
-           f"limit {INSERTION_LIMIT:.0f}, latest arrival, earliest {min(times):.1f}, "
-           f"mean {sum(times) / len(times):.1f}")
+
+    # Insertion is the registers' mean arrival, midway between early and late, which the
+    # port budgets count from and the neighbours match. The banks are left out.
+    register_times = [(late + soon) / 2 for cell, late, soon in zip(cells, times, early)
+                      if not cell.startswith("fakeram")]
+    insertion = sum(register_times) / len(register_times)
+    figure("clock_insertion_ps", insertion, abs(insertion - INSERTION_TARGET) <= INSERTION_TOLERANCE,
+           f"target {INSERTION_TARGET:.0f} +/- {INSERTION_TOLERANCE:.0f}, mean arrival of "
+           f"{len(register_times)} registers, latest {max(times):.1f}, earliest {min(times):.1f}")
 
 
 def main():

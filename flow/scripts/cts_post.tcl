@@ -390,6 +390,40 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   utl::info FLW 53 [format "%s: registers %.1f ps from the ungated mean" [$inst getName] \
     [expr {[mean_arrival $below] - $target}]]
 }
+# INSERTION DELAY
+# The address unit and the filter clock their port registers at ENIF_INSERTION_PS at SS, and
+# the tree alone reaches about 110 ps less. LVT buffers therefore go between the clock pin and
+# the trunk, one at a time, until the registers' mean arrival is within half a buffer of it.
+# The ECO stage trims their threshold voltage on the extraction (insertion_trim.tcl).
+set insertion_target $::env(ENIF_INSERTION_PS)
+set clock_port [$block findBTerm clk]
+set port_box [$clock_port getBBox]
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set chain 0
+while {1} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  if {$mean >= $insertion_target - 14.0 || $chain == 8} break
+  set port_net [$clock_port getNet]
+  set name "clock_insertion_$chain"
+  set buffer [odb::dbInst_create $block $chain_master $name]
+  set delayed [odb::dbNet_create $block "${name}_net"]
+  $delayed setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation [$port_box xMax] [$port_box yMax]
+  $buffer setPlacementStatus PLACED
+  incr chain
+}
+utl::info FLW 118 [format "%d insertion buffers, mean register arrival %.1f ps at SS" $chain $mean]
+if {abs($mean - $insertion_target) > 14.0} {
+  utl::error FLW 119 [format "Mean register arrival %.1f ps, target %s ps" $mean $insertion_target]
+}
+
 global_connect
 detailed_placement
 source $::env(ENIF_SCRIPTS)/scan_reorder.tcl

@@ -2,14 +2,23 @@
 # Sign-off holds every register's clock pin to 60 ps at the typical corner, which the flow
 # does not load: its tree builder and repair see only the slow and fast corners. This step
 # reads the built tree with the typical libraries alone and fails when an estimated clock
-# pin slew passes ENIF_CLOCK_SLEW_PS. The clock wires are estimated at the platform's own
-# clock resistance (about 51 ohm/um, where a trunk on M5 has 19), so a leaf wire on M2 and
-# M3 is not read short.
+# pin slew passes ENIF_CLOCK_SLEW_PS. The layer values come from the flow's own file, but the
+# clock wires are estimated at the platform's clock resistance (about 51 ohm/um, where the
+# flow's M5 estimate has 19), so that a leaf wire on M2 and M3 is not read short. The stop in
+# flow.mk was derived with that value.
 foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $file
 }
 read_db $::env(ENIF_DB)
 source $::env(LAYER_PARASITICS_FILE)
+set platform_rc [open $::env(SET_RC_TCL)]
+set clock_rc [lsearch -all -inline -glob [split [read $platform_rc] \n] "set_wire_rc -clock *"]
+close $platform_rc
+if {[llength $clock_rc] != 1} {
+  utl::error FLW 120 "No single clock wire value in $::env(SET_RC_TCL)"
+}
+eval [lindex $clock_rc 0]
+puts "CLOCK_SLEW_TT wires: [lindex $clock_rc 0]"
 set ::clock_tree_built 1
 read_sdc $::env(ENIF_ROOT)/flow/enif_tc_flow.sdc
 set_propagated_clock [all_clocks]

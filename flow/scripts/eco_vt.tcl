@@ -20,4 +20,6 @@ read_parasitics $::env(RESULTS_DIR)/5_2_pre_eco.spef
 # The ECO stage's setup margin (eco_repair.tcl).
 source $::env(ENIF_SCRIPTS)/vt_swap.tcl
 vt_swap_stage eco 13
+source $::env(ENIF_SCRIPTS)/insertion_trim.tcl
+insertion_trim
 save $::env(RESULTS_DIR)/5_2_eco_vt.odb

@@ -63,7 +63,7 @@
       "+test=replay_sets",
       "+test=wrap",
       "+test=misses",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_apply,core_reset_status,core_reset_counters",
       "+test=ring_reset",
       "+test=ring",
       "+test=invalidate",

@@ -260,6 +260,15 @@ def ring_reference(scenario):
     return words
 
 
+def reply_data(result, header_cycle):
+    """Data word of the reply to a local read frame whose header came in at header_cycle."""
+    words = {cycle: (first, data) for cycle, first, data in result["ring_out"]}
+    header = words.get(header_cycle + 1)
+    if header is None or not header[0] or header[1] >> 30 != 2 or header_cycle + 2 not in words:
+        return None
+    return words[header_cycle + 2][1]
+
+
 def counter_reads(scenario, result):
     """Values read from the counter and status registers, by register, in order."""
     reads = {}
@@ -439,6 +448,26 @@ def scenario_claims(scenario, result, checked, notes, core_period_ps):
             problems.append(f"sizes after the torn-set resets shown for slots {sorted(shown)} only")
         else:
             print("  every slot answers with its own size after the torn-set resets")
+    if name == "core_reset_apply":
+        answered = {r["pixel"]: r for r in responses}
+        transfers = notes["claims"]["wide transfers"]
+        shown = [index for index in transfers if index in answered
+                 and answered[index]["texels"][:4] == lane_texels(pixels[index]["lanes"][0], 5, 5)[0]]
+        if shown != transfers:
+            problems.append(f"slot 3 transfers {sorted(set(transfers) - set(shown))} after a reset at the apply "
+                            "do not show the 32x32 size")
+        print(f"  {len(shown)} of {len(transfers)} transfers after a reset at the apply show the 32x32 size")
+    if name == "core_reset_status":
+        windows = notes["claims"]["status windows"]
+        inside = [reply_data(result, at) for first, last in windows for at in range(first, last, 2)]
+        if None in inside or any(value != 2 for value in inside):
+            problems.append(f"STATUS read {sorted(set(inside), key=str)} from a core reset to req_ready, not only 2")
+        print(f"  {len(inside)} STATUS reads in {len(windows)} windows from a core reset to req_ready")
+    if name == "core_reset_counters":
+        values = [reply_data(result, at) for at in notes["claims"]["reads after a reset"]]
+        if not all(values):
+            problems.append(f"hit counts {values} read after the snapshot that a core reset met")
+        print(f"  hit counts {values} read after the snapshot that a core reset met")
     if name in ("replay_sets", "workload", "random"):
         counted = [r["cycle"] - r["accept"] for r in responses if r["latency_counted"]]
         print(f"  {sum(collide)} colliding pixels, longest counted hit {max(counted, default=None)}")

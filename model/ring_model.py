@@ -111,16 +111,18 @@ class RingModel:
                     count_enable=self.count_enable_sync.out)
 
     def core_edge(self, core_rst, pipe_empty, count_hit, count_miss, count_replay, count_stray_fill):
+        # An acknowledge that is high stays high through the reset until its request falls,
+        # because the ring may already have taken it, and none rises.
         if core_rst:
-            self._step_core_syncs()
-            self.mode_ack = 0
+            self.mode_ack &= self.mode_request_sync.out
+            self.invalidate_ack &= self.invalidate_request_sync.out
+            self.snapshot_ack &= self.snapshot_request_sync.out
             self.mode_staged = 0
             self.next_slot = 0
-            self.invalidate_ack = 0
-            self.snapshot_ack = 0
             self.shadow = [0] * 16
             self.modes_loaded = 0
             self.counter = [0] * 4
+            self._step_core_syncs()
             return
 
         mode_pending, invalidate_pending = self._pending()
@@ -182,7 +184,7 @@ class RingModel:
         return int(self.ring_reset_stage[1] == 0)
 
     def _status(self):
-        mode_busy = self.mode_dirty | self.mode_request | int(self.mode_slot != 0)
+        mode_busy = self.mode_dirty | self.mode_request | int(self.mode_slot != 0) | int(not self.loaded_sync.out)
         invalidate_busy = self.invalidate_dirty | self.invalidate_request
         return (mode_busy << 1) | invalidate_busy
 

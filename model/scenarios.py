@@ -1,3 +1,4 @@
+import copy
 import pathlib
 import random
 import sys
@@ -68,8 +69,8 @@ def crossing_trace(scenario, core_period_ps, late_apply=0):
     """Model result, with the crossings traced edge by edge.
 
     Before every core edge: (slot held by the ring, slot 15 staged, mode set pending,
-    pipeline empty, invalidate pending). After every ring edge: (invalidate request,
-    snapshot request).
+    pipeline empty, invalidate pending, snapshot acknowledge). After every ring edge:
+    (invalidate request, snapshot request).
     late_apply holds the pipeline busy for that many cycles after each core reset, which
     shows whether the exact apply cycle after a reset reaches the ring.
     """
@@ -85,7 +86,8 @@ def crossing_trace(scenario, core_period_ps, late_apply=0):
         def core_edge(self, core_rst, pipe_empty, *counts):
             pipe_empty = int(bool(pipe_empty) and not self.quiet)
             mode_pending, invalidate_pending = self._pending()
-            core.append((self.hold_slot, self.mode_staged, mode_pending, pipe_empty, invalidate_pending))
+            core.append((self.hold_slot, self.mode_staged, mode_pending, pipe_empty, invalidate_pending,
+                         self.snapshot_ack))
             super().core_edge(core_rst, pipe_empty, *counts)
             self.quiet = late_apply if core_rst else max(0, self.quiet - 1)
 
@@ -100,6 +102,24 @@ def crossing_trace(scenario, core_period_ps, late_apply=0):
     finally:
         enif_model.RingModel = saved
     return result, core, ring
+
+
+def ready_trace(scenario, core_period_ps):
+    """req_ready as the bench sees it before every core edge."""
+    ready = []
+
+    class Probe(enif_model.Core):
+        def edge(self, e, core_rst, *inputs):
+            ready.append(int(self.ready and not core_rst))
+            return super().edge(e, core_rst, *inputs)
+
+    saved = enif_model.Core
+    enif_model.Core = Probe
+    try:
+        enif_model.simulate(scenario, core_period_ps=core_period_ps)
+    finally:
+        enif_model.Core = saved
+    return ready
 
 
 class Texture:
@@ -207,6 +227,20 @@ class Builder:
         else:
             raise ValueError(f"{self.name}: STATUS still busy after {limit} polls")
         self.cycle = max(self.cycle, self.core_after_ring(at + 3))
+
+    def ring_edge_between(self, first, last):
+        """Whether a ring edge falls between core edges first and last."""
+        return self.core_after_ring(self.ring_after_core(first)) <= last
+
+    def ready_edge(self, after, horizon=3000):
+        """First edge from after on at which req_ready is high."""
+        ready = ready_trace(self.scenario_until(after + horizon), self.core_period_ps)
+        return next(edge for edge in range(after, len(ready)) if ready[edge])
+
+    def apply_edge(self, after, horizon=1500):
+        """First edge after the given one that applies a mode set."""
+        trace = self.crossing_trace(self.scenario_until(after + horizon))[1]
+        return next(edge for edge in range(after + 1, len(trace)) if trace[edge][2] and trace[edge][3])
 
     def fill_beats(self, result):
         return [(cycle, row) for cycle, number, row in fill_schedule(self.responder, self.core_resets,
@@ -735,6 +769,152 @@ def core_reset(core_period_ps):
     return builder.build()
 
 
+def stream_window(builder, texture, offered, start, ring_cycles, rng):
+    """Pixels offered in every cycle from offered on, until ring_cycles ring cycles after start."""
+    stop = builder.core_after_ring(builder.ring_after_core(start) + ring_cycles)
+    first = len(builder.pixels)
+    for k in range(stop - offered):
+        builder.trilinear(texture, 0, rng.randrange(32), rng.randrange(32), earliest=offered)
+    result = builder.run_model(stop + 200)
+    taken = sum(1 for response in result["responses"] if response["pixel"] >= first and response["accept"] < stop)
+    del builder.pixels[first + taken:]
+    builder.cycle = stop
+
+
+def settled_traffic(builder, narrow, stream, rng):
+    """Both slots at settled sizes, so that these texels are checked against the addressing rules."""
+    for k in range(32):
+        builder.bilinear(builder.lane(narrow, 0, rng.randrange(-8, 8), rng.randrange(-8, 8)),
+                         builder.lane(stream, 1, rng.randrange(16), rng.randrange(16)))
+
+
+def core_reset_apply(core_period_ps, combinations=((1, 3, 8), (2, 2, 16), (3, 1, 24), (4, 2, 12), (5, 3, 20))):
+    builder = Builder("core_reset_apply", [(0, 20, 0), (1, 29, 0), (0, 40, 1), (2, 34, 0)], core_period_ps)
+    narrow = Texture(3, 3, 3, 0x1D_0000_0000)
+    wide = Texture(3, 5, 5, narrow.base)
+    stream = Texture(5, 6, 6, 0x2E_0000_0000)
+    builder.program([narrow, stream])
+    rng = random.Random(41)
+    settled_traffic(builder, narrow, stream, rng)
+
+    # Core reset edges after the apply, reset lengths and ring cycles from the reset to the write
+    for delay, length, gap in combinations:
+        # The 8x8 set sent again and applied with the pipeline idle. The write is moved until a
+        # ring edge falls between the apply and the reset and another inside the reset, so that
+        # the reset meets an acknowledge that the ring has already sampled.
+        builder.drain()
+        for shift in range(16):
+            trial = copy.deepcopy(builder)
+            written = trial.write(narrow.slot, narrow.mode, at=trial.ring_now() + shift)
+            apply = trial.apply_edge(trial.core_after_ring(written))
+            end = apply + delay + length
+            if trial.ring_edge_between(apply, apply + delay) and trial.ring_edge_between(apply + delay, end + 2):
+                builder = trial
+                break
+        else:
+            raise ValueError(f"core_reset_apply: no write time fits a reset {delay} edges after the apply")
+
+        # The core reset, then the 32x32 size on the same line base
+        builder.core_reset(apply + delay, length)
+        builder.write(wide.slot, wide.mode, at=builder.ring_after_core(end) + gap)
+        builder.modes[wide.slot] = (wide.log2w, wide.log2h)
+
+        # Pixels are offered from the reset on, so that req_ready takes one at its first rise in
+        # every design, and the stream ends 300 ring cycles after that rise in this one.
+        stream_window(builder, stream, end, builder.ready_edge(end), 300, rng)
+        builder.drain()
+        builder.stable_modes_after_poll()
+
+        # Corner (31, 31) of line base + 15 shows the 32x32 size
+        builder.claims.setdefault("wide transfers", []).append(len(builder.pixels))
+        builder.bilinear(builder.lane(wide, 0, -1, -1), None)
+        builder.drain()
+        builder.program([narrow])
+        settled_traffic(builder, narrow, stream, rng)
+    builder.wait(100)
+    builder.read_counters()
+    return builder.build()
+
+
+def reset_and_status(builder, edge, texture):
+    """A core reset of two cycles, then STATUS read back to back until req_ready rises.
+
+    A pixel is offered from the end of the reset, so that the bench also sees the rise.
+    """
+    builder.core_reset(edge, 2)
+    builder.bilinear(builder.lane(texture, 0, 1, 1), None, earliest=edge + 2)
+    ready = builder.ready_edge(edge + 2)
+    first = builder.read(STATUS, at=max(builder.ring_next, builder.ring_after_core(edge)))
+    while builder.core_after_ring(builder.ring_next + 2) <= ready:
+        builder.read(STATUS)
+    builder.claims.setdefault("status windows", []).append((first, builder.ring_next - 1))
+    builder.cycle = ready + 1
+
+
+def core_reset_status(core_period_ps):
+    builder = Builder("core_reset_status", [(0, 3, 0)], core_period_ps)
+    builder.program([ROCK, BRICK])
+
+    # A core reset while the reset mode set crosses after a ring reset
+    for offset in (5, 38, 71):
+        builder.drain()
+        edge = builder.ring_now() + 4
+        builder.ring_reset(edge, 2)
+        builder.ring_next = edge + 2
+        reset_and_status(builder, builder.core_after_ring(edge + 2 + offset), ROCK)
+    builder.stable_modes_after_poll()
+
+    # A core reset while the set of an ordinary mode write crosses
+    builder.program([ROCK, BRICK])
+    for offset in (12, 47, 90):
+        builder.drain()
+        written = builder.write(DECAL.slot, DECAL.mode, at=builder.ring_now())
+        builder.modes[DECAL.slot] = (DECAL.log2w, DECAL.log2h)
+        reset_and_status(builder, builder.core_after_ring(written + offset), ROCK)
+        builder.stable_modes_after_poll()
+
+    # The written size in use after the last reset
+    for u in range(0, 16, 4):
+        builder.bilinear(builder.lane(DECAL, 0, u, u), builder.lane(ROCK, 1, u, 3))
+    builder.wait(100)
+    builder.read_counters()
+    return builder.build()
+
+
+def core_reset_counters(core_period_ps):
+    builder = Builder("core_reset_counters", [(0, 3, 0), (1, 24, 0)], core_period_ps)
+    builder.program([ROCK, BRICK])
+    rng = random.Random(57)
+    warm_region(builder, ROCK, 0, size=32)
+    builder.drain()
+
+    # Core reset edges after a snapshot capture, and reset lengths
+    for delay, length in ((2, 1), (3, 1), (3, 2), (4, 3)):
+        # Warm hits in every cycle. The reset comes just after the core captures a snapshot, once
+        # the ring has sampled its acknowledge, and ends before the ring loads the snapshot.
+        # HIT_COUNT is read in the first ring cycle after the load.
+        start = builder.cycle
+        for k in range(600):
+            builder.trilinear(ROCK, 0, rng.randrange(31), rng.randrange(31))
+        core, ring = builder.crossing_trace(builder.scenario_until(start + 1000))[1:]
+        for capture in range(start + 100, start + 550):
+            if core[capture][5] or not core[capture + 1][5]:
+                continue
+            load = next(j for j in range(builder.ring_after_core(capture), len(ring))
+                        if ring[j - 1][1] and not ring[j][1])
+            if (builder.ring_edge_between(capture, capture + delay) and load - 1 >= builder.ring_next
+                    and builder.core_after_ring(load) > capture + delay + length + 2):
+                break
+        else:
+            raise ValueError(f"core_reset_counters: no snapshot leaves room for a reset of {length}")
+        builder.core_reset(capture + delay, length)
+        builder.read(HIT_COUNT, at=load - 1)
+        builder.claims.setdefault("reads after a reset", []).append(load - 1)
+        builder.drain()
+        builder.read_counters()
+    return builder.build()
+
+
 def ring_reset(core_period_ps):
     builder = Builder("ring_reset", [(0, 3, 0)], core_period_ps)
     builder.program([ROCK, BRICK])
@@ -1194,7 +1374,7 @@ def identical_pairs(core_period_ps):
 
 
 SCENARIOS = (smoke, workload, replay_sets, wrap, misses, core_reset, ring_reset, ring, invalidate, mip, random_traffic,
-             clamped_hits, clamped_mixed, identical_pairs)
+             clamped_hits, clamped_mixed, identical_pairs, core_reset_apply, core_reset_status, core_reset_counters)
 
 
 def all_scenarios(core_period_ps=CORE_PERIOD_PS):

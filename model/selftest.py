@@ -7,6 +7,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import enif_model  # noqa: E402
 import footprint  # noqa: E402
+import gen_cases  # noqa: E402
+import scenarios  # noqa: E402
 
 WRITE = 0
 READ = 1
@@ -351,6 +353,39 @@ def test_r11_ready_patterns():
     return f"r11: every line requested once under three ready patterns ({', '.join(text)} requests)"
 
 
+def test_r20_reset_after_apply():
+    # A core reset three edges after a mode set's apply, then slot 3 written from 8x8 to 32x32.
+    text = []
+    for period in (1176, 1052):
+        sc = scenarios.core_reset_apply(period, combinations=((3, 1, 24),))
+        transfers = sc.pop("notes")["claims"]["wide transfers"]
+        sc["end_cycle"] = sc["pixels"][-1]["earliest"] + 2000
+        for tag_sets in (16, 8):
+            result = enif_model.simulate(sc, tag_sets=tag_sets, core_period_ps=period)
+            answered = {r["pixel"]: r for r in result["responses"]}
+            for index in transfers:
+                expected = reference_texels(sc["pixels"][index], {3: (5, 5)})
+                check("r20", index in answered and answered[index]["texels"] == expected,
+                      f"{period} ps, {tag_sets} sets: slot 3 transfer {index} without the 32x32 size")
+            text.append(f"{period} ps with {tag_sets} sets")
+    return f"r20: slot 3 transfers after a reset at the apply checked for 32x32 at {', '.join(text)}"
+
+
+def test_r21_status_after_reset():
+    # STATUS read back to back from a core reset in a mode set until req_ready rises.
+    reads = 0
+    for period in (1176, 1052):
+        sc = scenarios.core_reset_status(period)
+        windows = sc.pop("notes")["claims"]["status windows"]
+        sc["end_cycle"] = sc["pixels"][-1]["earliest"] + 2000
+        result = enif_model.simulate(sc, core_period_ps=period)
+        values = [gen_cases.reply_data(result, at) for first, last in windows for at in range(first, last, 2)]
+        check("r21", values and all(value == 2 for value in values),
+              f"{period} ps: STATUS read {sorted(set(values), key=str)}, expected 2 throughout")
+        reads += len(values)
+    return f"r21: {reads} STATUS reads from a core reset to req_ready checked for 2 at both periods"
+
+
 def test_mode_arrival():
     # The reset mode set crosses in ring cycles, so the first acceptance moves with the core period.
     text = []
@@ -367,7 +402,7 @@ def test_mode_arrival():
 def main():
     tests = [test_smoke, test_replay, test_r1_aligned_chain, test_r2_same_set, test_r3_latency,
              test_revb_latency, test_revb_saving, test_r4_saturation, test_r6_reset_in_miss, test_r8_mode_change, test_r9_reset_with_valid,
-             test_r11_ready_patterns, test_mode_arrival]
+             test_r11_ready_patterns, test_r20_reset_after_apply, test_r21_status_after_reset, test_mode_arrival]
     passed = 0
     for test in tests:
         before = len(failures)

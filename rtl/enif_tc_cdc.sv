@@ -114,7 +114,9 @@ module enif_tc_cdc (
     end
   end
 
-  assign mode_busy = mode_dirty | mode_request | (mode_slot != 4'd0);
+  // Busy until the core holds a set: a sequence cut by a core reset ends with slot 15
+  // acknowledged, and the next one starts only once that acknowledge has fallen.
+  assign mode_busy = mode_dirty | mode_request | (mode_slot != 4'd0) | ~loaded_ring;
 
   // RING SIDE INVALIDATE
   logic invalidate_dirty;
@@ -198,10 +200,12 @@ module enif_tc_cdc (
 
   // CORE SIDE MODE AND INVALIDATE
   // Only a set staged in order since the last core reset is applied, and its slot 15 is
-  // acknowledged after the apply. A core reset clears an acknowledge in mid-handshake, and
-  // the ring can take the repeated acknowledge for its next slot, which a second reset
-  // keeps the core from staging. Such a set is acknowledged without an apply, and the ring
-  // sends it again because modes_loaded is still 0.
+  // acknowledged after the apply. Through a core reset each acknowledge keeps following its
+  // synchronized request: one that is high stays high until the ring withdraws the request,
+  // since the ring may already have taken it, and none rises. A request is therefore never
+  // acknowledged twice, and the ring never takes an acknowledge raised for an earlier one.
+  // A slot that arrives after a core reset out of order is acknowledged without staging a
+  // set, and the ring sends the whole set again because modes_loaded reads 0.
   logic [15:0][7:0] staging;
   logic             mode_staged;
   logic [3:0]       next_slot;
@@ -221,10 +225,10 @@ module enif_tc_cdc (
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      mode_ack <= 1'b0;
+      mode_ack <= mode_request_core & mode_ack;
       mode_staged <= 1'b0;
       next_slot <= 4'd0;
-      invalidate_ack <= 1'b0;
+      invalidate_ack <= invalidate_request_core & invalidate_ack;
       modes_loaded <= 1'b0;
       core_modes <= '0;
     end else begin
@@ -261,7 +265,7 @@ module enif_tc_cdc (
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      snapshot_ack <= 1'b0;
+      snapshot_ack <= snapshot_request_core & snapshot_ack;  // as the mode acknowledge
       counter <= '0;
     end else begin
       snapshot_ack <= snapshot_request_core;

@@ -63,7 +63,7 @@ reason = "four-phase requests and the count enable bit, each a single ring-domai
 [[crossing]]
 scheme = "synchroniser"
 from = ["cdc.mode_ack", "cdc.invalidate_ack", "cdc.snapshot_ack", "cdc.modes_loaded"]
-reason = "four-phase acknowledges and modes_loaded, each a single core-domain flop, enter the ring through their own two-flop synchronizer"
+reason = "four-phase acknowledges and modes_loaded, each a single core-domain flop, enter the ring through their own two-flop synchronizer; an acknowledge falls only after its request, in a core reset too, so the ring never takes one raised for an earlier request"
 
 [[crossing]]
 scheme = "qualified"
@@ -73,7 +73,7 @@ reason = "ring holding registers load only while their request is low and stay s
 [[crossing]]
 scheme = "qualified"
 from = ["cdc.snapshot_counts"]
-reason = "the counter snapshot loads only while the snapshot acknowledge is low and stays stable while it is high; the ring loads it only when the synchronized acknowledge completes the handshake"
+reason = "the counter snapshot loads only while the snapshot acknowledge is low and stays stable while it is high, which a core reset keeps until the request falls; the ring loads it only when the synchronized acknowledge completes the handshake"
 
 # OWN CHECK SEEN TO FAIL
 # The grade keeps release 1.2's footprint, which scripts/check_footprint.py compares with its

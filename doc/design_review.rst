@@ -8,11 +8,13 @@ corners, the clock and power plans, and the design's own hazards. Each row below
 a fault shown with its failing case, and the fix is now in the specification
 (doc/plan.rst and doc/interface.rst). Rows R1 to R13 came from the plan. Rows R14 to
 R19 are cases found later, while the interface, the models and the slot-by-slot mode
-transfer were written.
+transfer were written. Rows R20 to R22 are faults of the clock-domain crossings under
+a core reset, found on the frozen RTL.
 
 Covering runs are bench runs of tb/enif_tc_tb.sv (smoke, workload, replay_sets, wrap,
-misses, core_reset, ring_reset, ring, invalidate, mip, random), the Murphi models
-linefill and issue, and the flow checks named in each row.
+misses, core_reset, core_reset_apply, core_reset_status, core_reset_counters,
+ring_reset, ring, invalidate, mip, random), the Murphi models linefill and issue, and
+the flow checks named in each row.
 
 Rows E1 to E12 are revision B rows. Rows E1 to E5 came from reading the first plan of the ECO
 against revision A's specification and RTL, with cycle figures from a small model of
@@ -90,8 +92,9 @@ the floorplan without logic (pins, banks, taps, stripes and grid) on both outlin
        snapshot handshake started by the read takes 15 to 20 ns, and the data word
        follows its header after 5 ns.
      - medium, stale status
-     - The snapshot handshake runs continually. A read is at most one round trip old
-       and exact after the core has been idle that long.
+     - The snapshot handshake runs continually. A counter read returns the snapshot,
+       which is at most 9 ring cycles old, so it is exact once the core has been idle
+       that long.
      - ring (counters against the model after traffic and an idle gap)
    * - R6
      - A stage held by its clock gate misses the synchronous reset. A reset during a
@@ -212,12 +215,52 @@ the floorplan without logic (pins, banks, taps, stripes and grid) on both outlin
        next slot. A second core reset soon after keeps the core from staging that
        slot, and the core then applies a set with one slot left from before.
      - high, wrong texels
-     - The core applies a set only if slots 0 to 15 were staged in order since the
-       last core reset. Any other sequence is acknowledged without an apply, and the
-       ring sends the whole set again because modes_loaded still reads 0.
+     - During a core reset each acknowledge to the ring (mode, invalidate and
+       counter snapshot) keeps following its synchronized request. One that is high
+       stays high until the ring withdraws the request, and none rises, so no request
+       is acknowledged twice. The core also applies a set only if slots 0 to 15 were
+       staged in order since the last core reset. Any other sequence is acknowledged
+       without an apply, and the ring sends the whole set again because modes_loaded
+       still reads 0.
      - core_reset (two core resets 11 edges apart while a mode set crosses, with
        every slot's size shown afterwards, and a reset while slot 15 waits for the
-       drain), ring_reset (resets while a mode set is in flight)
+       drain), core_reset_apply (a core reset just after an apply), ring_reset
+       (resets while a mode set is in flight)
+   * - R20
+     - A core reset 1 to 5 core cycles after a mode set's apply clears slot 15's
+       acknowledge, which the ring may already have taken, and the core acknowledges
+       slot 15 again after the reset. The ring takes that acknowledge for slot 0 of
+       its next sequence, and each later slot completes on the acknowledge of the
+       slot before it. Slot 15 of the next set is withdrawn while it waits for the
+       drain and is never applied. A write of MODE[3] from 0x33 (8x8) to 0x55 (32x32)
+       8 to 24 ring cycles after the reset is lost, STATUS reads 0, and a pixel on
+       slot 3 at u = v = -1 (repeat) returns texel (7, 7) of line base + 0, not
+       (31, 31) of line base + 15.
+     - high, wrong texels
+     - The acknowledge rule of R19, so slot 15 is acknowledged once.
+     - core_reset_apply (this case)
+   * - R21
+     - A core reset while a mode set crosses, for example 5 to 71 ring cycles after a
+       ring reset while the reset set is sent, cuts the sequence. Once the cut
+       sequence's slot 15 has been acknowledged, mode busy is 0, and STATUS reads 0
+       for 2 to 4 ring cycles about 88 ring cycles after the core reset, while
+       req_ready is still low and the set sent again is about 100 ring cycles away.
+     - medium, wrong status
+     - STATUS[1] is also set while modes_loaded, through its synchronizer in the ring
+       domain, reads 0. It stays set from a core reset until the set sent again has
+       been applied.
+     - core_reset_status (this case)
+   * - R22
+     - A core reset clears the snapshot acknowledge, which the ring may already have
+       taken. After the reset the core captures the counters into count_hold again
+       while the ring loads count_hold on the acknowledge from before the reset, in
+       simulation as little as 8 ps after it changed, which the crossing's
+       set_max_delay of one core period allows. A counter read can then return a mix
+       of old and new bits.
+     - medium, wrong counter reads
+     - The acknowledge rule of R19. count_hold is not captured again until the ring
+       has withdrawn its request.
+     - core_reset_counters (this case)
    * - E1
      - Revision B keeps revision A's req_ready drop for every pixel with both lanes in
        one half, and an identical pair is such a pixel. On 40 warm identical pairs back

@@ -41,12 +41,15 @@ Resets
 rst_n and ring_rst_n are active low and asserted asynchronously. Each is synchronized
 inside the block and releases two edges after the pin rises, so the top level needs
 no reset synchronizer of its own for them. Inside the block the raw pins reach only
-the reset synchronizers, whose clear also forces the handshake outputs low. Either may be asserted alone, and the
-block stays consistent. After a core reset the block fetches its mode set from the
-ring, slot by slot, and req_ready rises only when the set has arrived, about 0.48 us
-after the reset ends (408 core cycles at 850 MHz, 455 at 950 MHz). A core reset drops the pixels in flight without
-a response, so the address unit must not wait for those responses. The simplest way is for the
-address unit and the filter to share rst_n with the block.
+the reset synchronizers, whose clear also forces the handshake outputs low. Either may be
+asserted alone, and the block stays consistent. At power-on, ring_rst_n must be asserted
+before rst_n is released, because the core would otherwise load a set from ring registers
+that were never reset. After a core reset the block fetches its mode set from the ring,
+slot by slot, and req_ready rises only when the set has arrived, about 0.465 us after the
+reset ends (about 395 core cycles at 850 MHz and 442 at 950 MHz). A core reset drops the
+pixels in flight without a response, so the address unit must not wait for those
+responses. The simplest way is for the address unit and the filter to share rst_n with
+the block.
 
 The L1.5 port must share rst_n with the block, because it has to discard responses
 to requests made before a core reset (see below).
@@ -139,10 +142,10 @@ check.
 Register ring
 =============
 
-Each Enif-TC is one node of the ring, with one register stage. A frame's hop count
+Each Enif-TC is one node of the ring, with two register stages. A frame's hop count
 (8 bits) selects the node, so a frame with count h is performed by the (h + 1)-th
-node after the sender, and a chain can hold up to 256 nodes. Every node adds one ring
-cycle. Replies pass the later nodes unchanged, and frames keep their order.
+node after the sender, and a chain can hold up to 256 nodes. Every node adds two ring
+cycles. Replies pass the later nodes unchanged, and frames keep their order.
 
 - The ring master sends the data word in the ring cycle right after its header.
 - After a ring reset all mode registers are 0 (a 1x1 texture), so software writes the

@@ -159,7 +159,8 @@ that edge.
 
 It is also forced low while the core reset is active. The block takes a pixel
 whenever req_ready is high at the edge, and a pixel it takes is answered unless a
-core reset comes first.
+core reset comes first. The address unit may change or withdraw a pixel that has not
+been taken.
 
 Issue and replay
 ----------------
@@ -216,7 +217,7 @@ lane 0 sub-arrays 0 to 3 then lane 1 (sub-array p = {ly[0], lx[0]}), and each li
 once per pixel. A chosen line is always requested. A lane may have lines chosen when
 it has not issued and one of these holds.
 
-- The two lanes are in different halves.
+- The pixel is not a collision pixel (one valid lane, or two in different halves).
 - The other lane has issued.
 - It is lane 0, and lane 1 does not hit yet.
 
@@ -349,9 +350,9 @@ rules.
 Register ring
 =============
 
-The ring is a daisy chain of one register stage per node, clocked by ring_clk. A
-frame is two words in consecutive ring cycles: a header with ring_in_first high,
-then a data word with ring_in_first low.
+The ring is a daisy chain with an input and an output register per node, clocked by
+ring_clk. A frame is two words in consecutive ring cycles: a header with
+ring_in_first high, then a data word with ring_in_first low.
 
 ===========  =======================================================
 header bits  field
@@ -365,8 +366,8 @@ header bits  field
 Node behaviour
 --------------
 
-A node registers each input word once, so a word that enters at ring cycle j leaves
-at ring cycle j + 1.
+A node registers each word at its input and again at its output, so a word that
+enters at ring cycle j leaves at ring cycle j + 1.
 
 - A read or write with hop count above 0 leaves with the count decremented and its
   data word unchanged.
@@ -376,7 +377,9 @@ at ring cycle j + 1.
 - A reply (kind 2 or 3) leaves unchanged whatever its count.
 - A data word that does not follow its header in the next ring cycle is dropped, and
   so are all words after a ring reset until the next header.
-- ring_out_first and ring_out_data are 0 whenever ring_out_valid is 0.
+- ring_out_first and ring_out_data are 0 whenever ring_out_valid is 0, except in the
+  ring cycle in which a ring reset asserts, where they may still show the word that
+  the reset cuts.
 
 In a chain, a frame with hop count h is performed by the (h + 1)-th node, and the
 later nodes pass its reply unchanged.
@@ -404,8 +407,7 @@ The counters are 32 bits and wrap. A read returns the ring-domain snapshot, and 
 write of any value (rc) clears the core counter. The reply to a write carries the
 register's value after the write, which is the saturated mode, CONTROL[0], or 0 for
 INVALIDATE and the counters. A write to STATUS is ignored and its reply carries
-STATUS. STATUS reads 2 after a ring reset, until the reset mode set has reached the
-core.
+STATUS. Bits that a register does not list read 0, and writes to them are ignored.
 
 Mode updates and invalidate
 ---------------------------
@@ -413,21 +415,28 @@ Mode updates and invalidate
 A write to any mode register sends the whole mode set to the core, one slot at a
 time in six ring cycles each. When the last slot has arrived, the core drops
 req_ready, answers the pixels it has already accepted under the old set, and waits
-until the pipeline is empty: no pixel in any stage or in the skid register, no line
-request offered and no line outstanding. In that cycle it loads the new set and, at
-the edge that ends it, clears all tag valid bits. No pixel is taken at that edge, and
-req_ready rises again after it.
-An invalidate does the same without a new set. The ring does not wait, so the
+for a cycle in which req_ready is low and the pipeline is empty: no pixel in any
+stage or in the skid register, no line request offered and no line outstanding. In
+that cycle it loads the new set and, at the edge that ends it, clears all tag valid
+bits. No pixel is taken at that edge or the next, and req_ready is high again after
+the next edge. A pixel without a valid lane does not hold the apply while it is in I
+and R. An invalidate does the same without a new set. The ring does not wait, so the
 write's reply returns at once.
 
 STATUS[1] is set by a mode write and STATUS[0] by an invalidate write. Each is
 cleared when the core's acknowledge for that transfer has come back to the ring
 domain, which for an invalidate means that all tag valid bits have been cleared. A
 mode write made while a set is in flight is sent in a second full set after it, and
-STATUS[1] stays set until that one is applied. With an idle pipeline a set is applied
-96 ring cycles after its first slot is sent. STATUS[1] is also set while
-the ring side sends its set after a ring reset or at the core's request after a core
-reset.
+STATUS[1] stays set until that one is applied. An INVALIDATE written while one is in
+flight starts one more clear after it, and STATUS[0] stays set until that one is
+done. With an idle pipeline the core loads a set 91 ring cycles after its first slot
+is sent, which is one ring cycle after the write, and STATUS[1] reads 0 within 5 ring
+cycles of the load.
+
+A ring reset sets STATUS[1] as a mode write does, for the reset set. STATUS[1] is
+also set while the core holds no set, as the ring domain sees it through a 2-flop
+synchronizer, so it stays set from a core reset until the set sent again has been
+applied. This holds also when the core reset cuts the set that follows a ring reset.
 
 Counters
 --------
@@ -448,10 +457,10 @@ line.
 The increments are registered, so an event at edge e reaches its counter at e + 1.
 
 The core copies all four into the ring-domain snapshot through a free-running
-handshake, which completes every 6 ring cycles at 200 MHz and either core clock. A counter read
-returns the snapshot, so it is at most one round trip old and exact once the core
-has been idle that long. A clear written from the ring travels with the next
-snapshot request and clears the core counter when that snapshot is taken. The
+handshake, which completes every 6 ring cycles at 200 MHz and either core clock. A
+counter read returns the snapshot, which is at most 9 ring cycles old, so it is exact
+once the core has been idle that long. A clear written from the ring travels with the
+next snapshot request and clears the core counter when that snapshot is taken. The
 register reads 0 from the write until a snapshot taken after the clear has arrived,
 and counts made in the core before that snapshot are lost.
 
@@ -464,7 +473,8 @@ once, and the synchronizer releases two edges after the pin. For a reset event
 (n, d), the domain's internal reset is high at edges n to n + d + 1, and the
 domain's handshake outputs are forced low from the falling edge before edge n until
 after edge n + d + 1. Every register of the domain takes its reset value at each of
-those edges. No port accepts a transfer while the logic behind it is in reset.
+those edges, except the core's acknowledges to the ring (see Core reset alone). No
+port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone
 ----------------
@@ -473,22 +483,30 @@ Core reset alone
   offered then is not taken, and no line request is taken.
 - A pixel is answered only if its response is due by cycle n - 2. A response due at
   cycle n - 1 is suppressed, because tex_valid is forced low before the filter
-  samples it, and later ones are never sent. The other tex\_ outputs return to 0.
+  samples it, though the other tex\_ outputs show it in that cycle. Later ones are
+  never sent, and the other tex\_ outputs are 0 from cycle n on.
 - The skid buffer, pipeline, tags, miss controller and counters are cleared. Line
   requests in flight are forgotten, and the L1.5 port discards their responses.
-- The core side of each handshake returns to idle. The core asks for the mode set
-  again, and req_ready stays low until it has arrived.
-- An invalidate still in flight from the ring is applied after the reset, because
-  the core sees its request again. A mode set cut by the reset is not applied, and
-  the ring sends the whole set again.
-- The ring registers and the ring traffic are not affected. Counter reads show 0
-  once a snapshot taken after the reset has arrived.
+- During the reset each acknowledge from the core to the ring (mode slot, invalidate
+  and counter snapshot) keeps following its synchronized request. An acknowledge
+  that is high stays high until the ring withdraws the request, and none rises.
+  So one request is never acknowledged twice, the ring never takes an acknowledge
+  raised for an earlier request, and the counter snapshot is never recaptured while
+  the ring may be loading it. The rest of the core side of each handshake returns to
+  idle.
+- The core asks for the mode set again, and req_ready stays low until it has
+  arrived. A mode set cut by the reset is not applied, and the ring sends the whole
+  set again.
+- An invalidate that the core had not acknowledged is applied after the reset,
+  because the core sees its request again.
+- The ring traffic and the ring registers other than STATUS[1] are not affected.
+  Counter reads show 0 once a snapshot taken after the reset has arrived.
 
 Ring reset alone
 ----------------
 
 - ring_out_valid is low at ring cycles n - 1 to n + d + 1, so the words that entered
-  the node at ring edges n - 2 to n + d is lost. After the release the node drops
+  the node at ring edges n - 2 to n + d are lost. After the release the node drops
   words until the next header, so a frame cut by the reset is lost whole. The first
   word that can be taken enters at ring edge n + d + 1.
 - The ring registers take their reset values (all modes 0, CONTROL[0] = 1,
@@ -525,9 +543,10 @@ Where requests meet
        before lane 1 requests, so lane 1's fill may evict lane 0's line only after
        lane 0 has read it. Both lanes are answered.
    * - fill against a read on a bank
-     - Does not happen. A pixel's lines are all written before it issues, and the
-       other lane of that half fetches only after it has read. As a guard, no lane
-       issues into a half in the cycle a fill beat is written into it.
+     - A lane can become all-hit through the other lane's fill of a shared line
+       while that lane's next line is still being written into the same half. No
+       lane issues into a half in the cycle a fill beat is written into it, and the
+       lane issues in a later cycle.
    * - mode update or invalidate against traffic
      - Pixels taken before req_ready falls are answered under the old set. The
        update applies with the pipeline empty, and later pixels use the new set and
@@ -554,8 +573,9 @@ Where requests meet
      - One line request per missing line, from lane 0. Both lanes issue together two
        edges after the last beat, and the response leaves at f + 5.
    * - identical pair against a fill beat into its half (revision B)
-     - Does not happen, for the reason given for a fill against a read. As a guard
-       the pair waits in that cycle with both lanes.
+     - Does not happen, because both lanes need the same lines, so they hit only once
+       the last of them is written. As a guard the pair waits in that cycle with both
+       lanes.
    * - identical pair behind a pixel that replays (revision B)
      - It waits in F or the skid register like any pixel. req_ready drops for the
        replaying pixel only, and the pair issues in its first cycle in T if it hits.

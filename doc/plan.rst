@@ -178,13 +178,20 @@ keep two lanes that need lines of one set from evicting each other forever.
 
 A fill beat is registered at the port and written into two banks of its line's half
 at the next edge. In that cycle no lane of that half issues. We block the whole half
-rather than the two written banks to keep the issue decision short. The Murphi model
-of the I stage shows that this guard never acts, because a pixel's lines are all
-written before it issues and the other lane of that half fetches only after it has
-read. It stays in for now, and it can leave the issue loop for an assertion if the
-loop needs the time. Fills have no ready, so the L1.5 port may send a beat in any
-cycle. A beat belongs to the oldest request that the port has taken, and a beat with
-no such request is ignored and counted as a stray fill.
+rather than the two written banks to keep the issue decision short.
+
+This guard acts when a lane becomes all-hit through the other lane's fill of a shared
+line while that lane's next line is still being written into the same half, so it
+stays. Take a bilinear pair of one texture and level in one half. Lane 0 needs lines
+(0, ly) and (1, ly). Lane 1 (u = 31 on a 32-texel level, repeat) needs (3, ly), which
+is cached, and (0, ly). Lane 0 fetches both lines. When (0, ly) is written, lane 1
+hits and issues alone while (1, ly) is still being filled into the same half, and
+the guard holds it. The issue Murphi model, with footprints of one line, does not
+reach this case.
+
+Fills have no ready, so the L1.5 port may send a beat in any cycle. A beat belongs to
+the oldest request that the port has taken, and a beat with no such request is
+ignored and counted as a stray fill.
 
 The line-request advance logic uses mem_req_ready straight from the pin. Registering
 it would let a request be sent twice, and a second copy of line A would then fill the
@@ -194,7 +201,7 @@ slot meant for line B. Requests go out back to back while mem_req_ready stays hi
 Ring and crossings
 ==================
 
-The register ring is a daisy chain with one register stage per block. A frame is a
+The register ring is a daisy chain with two register stages per block. A frame is a
 header word (kind, hop count, register address) marked by ring_in_first and a data
 word in the next ring cycle. A node performs a read or write whose hop count is zero
 and replies in place, decrements the count of any other read or write, and passes
@@ -217,30 +224,42 @@ on both sides and qualified data.
   loads the shadow from the staging register and clears all tag valid bits, because
   lines cached under the old sizes are no longer addressed the same way. The
   acknowledge of slot 15 follows, so the core never uses a partial set.
-- A slot takes six ring cycles, so a set is applied 96 ring cycles (about 408 core
-  cycles) after its first request when the pipeline is already empty.
+- A slot takes six ring cycles, and the core loads the set about one ring cycle
+  after slot 15 is requested. With the pipeline already empty it therefore loads a
+  set 91 ring cycles (about 387 core cycles at 850 MHz) after its first request.
 - An invalidate crosses the same way as one transfer. The core drains, clears all
   valid bits and acknowledges.
 - The counters live in the core domain. A free-running handshake copies all four
-  into a ring-domain snapshot, so a read is at most one round trip old and exact once
-  the core has been idle that long. A write to a counter register clears the core
-  counter.
+  into a ring-domain snapshot. It completes every 6 ring cycles, and the ring loads
+  each snapshot about 2.3 ring cycles after its capture. A counter read returns the
+  snapshot, which is at most 9 ring cycles old, so it is exact once the core has been
+  idle that long. A write to a counter register clears the core counter.
 - STATUS shows a busy bit for the mode transfer and one for the invalidate. Each is
-  set by the write and cleared when the core's acknowledge has come back.
+  set by the write (the mode bit also by a ring reset) and cleared when the core's
+  acknowledge has come back. The mode bit is also set while modes_loaded reads 0
+  through its synchronizer, so it stays set from a core reset until the set sent
+  again has been applied. A sequence cut by a core reset ends with slot 15
+  acknowledged and nothing applied, and without this term the bit would fall there
+  (design review R21).
 
 A ring reset withdraws the request, which also drops a staged slot 15, and the ring
 side starts again at slot 0 with its reset values once the handshake is idle. Its
 hold register is outside the ring reset and loads only while the request is low, so a
 reset never changes a slot that the core may be loading. A core reset clears the
-acknowledge, the staged flag and the expected slot, but not the staging register.
-The rest of a sequence cut by a core reset is acknowledged without an apply, and the
-ring sends the whole set again because modes_loaded still reads 0. Until the set is
-applied, req_ready stays low.
+staged flag and the expected slot, but not the staging register. The rest of a
+sequence cut by a core reset is acknowledged without an apply, and the ring sends
+the whole set again because modes_loaded still reads 0. Until the set is applied,
+req_ready stays low. The in-order rule keeps the core from applying a set that mixes
+slots staged before a core reset with slots sent after it.
 
-The in-order rule closes a case found while the slot transfer was written. With two
-core resets close together, an acknowledge repeated across the first reset could let
-the ring skip a slot that the second reset kept the core from staging, and the core
-would then apply a torn set (design review R19).
+During a core reset each acknowledge (mode, invalidate and counter snapshot) keeps
+following its synchronized request. One that is high stays high until the ring
+withdraws the request, because the ring may already have taken it, and none rises.
+Clearing it instead would let the core acknowledge the same request again after the
+reset, and the ring would take that acknowledge for its next request. So one request
+is never acknowledged twice, the ring never takes an acknowledge raised for an
+earlier request, and the counter snapshot is never recaptured while the ring may be
+loading it (design review R19, R20 and R22).
 
 Every crossing is constrained with set_max_delay -ignore_clock_latency of one core
 period and set_false_path -hold. The synchronizers sit behind enif_tc_sync and the
@@ -260,8 +279,9 @@ The four handshake outputs (req_ready, tex_valid, mem_req_valid, ring_out_valid)
 come from a flop through one AND gate with the synchronized reset. The raw reset
 clears the synchronizer at once, so no transfer is taken in the cycle a reset
 asserts. A reset of one domain alone returns that domain's side of each handshake
-to idle, and the four-phase protocol then completes or restarts. What each reset does
-at the ports is specified in doc/interface.rst.
+to idle, except the core's acknowledges to the ring (see Ring and crossings), and the
+four-phase protocol then completes or restarts. What each reset does at the ports is
+specified in doc/interface.rst.
 
 Valid bits and control state take their reset value at each edge where the domain's
 reset is high, and the O registers and mem_req_addr clear to 0. Data registers (the
@@ -652,7 +672,7 @@ Clock tree
 ==========
 
 The clock enters at the southwest corner. The tree runs east along the south band
-and north into the channels. The tree builder's result is corrected in five steps
+and north into the channels. The tree builder's result is corrected in six steps
 after CTS (flow/scripts/cts_post.tcl).
 
 - Clock gate feed. The builder gives the nine clock gates a tree of their own, rooted
@@ -678,28 +698,42 @@ after CTS (flow/scripts/cts_post.tcl).
   large margin.
 - Gated branches. Each gated branch is brought to within 15 ps of the mean arrival of
   the ungated registers by delay buffers ahead of its gate.
+- Insertion delay. LVT BUFx4 buffers (about 29 ps each at SS) are placed between the
+  clock pin and the trunk, one at a time, until the registers' mean arrival is within
+  half a buffer of 350 ps on placement estimates. The tree alone reaches about 240 ps,
+  so four are needed.
 
 The flow loads only the slow and fast corners, so the clock stage then reads the tree
 with the typical libraries alone and stops when an estimated clock pin passes 45 ps
 (flow/scripts/cts_slew_tt.tcl), which stands for about 58 ps on extracted wires
 against the 60 ps limit.
 
-The clock buffers are SLVT, which takes about 30 ps off the insertion delay at the
-slow corner (390 to 360 ps) for some 700 cells, well inside the 35% share. The
-figures of the routed tree are those of the release run in the README.
+The clock buffers are SLVT, some 700 cells, well inside the 35% share. The figures of
+the routed tree are those of the release run in the README.
 
 ========================================  ======================
 target                                    value
 ========================================  ======================
 skew, clk                                 80 ps
-insertion delay, clk                      350 ps
+insertion delay, clk                      350 ps +- 10 ps at SS
 clock-pin slew at the typical corner      60 ps at most
 shift mode, clk and ring_clk              100 MHz
 ========================================  ======================
 
 The insertion delay matches the address unit and the filter, which clock their side
-of the request and texel ports at the same delay. The ring_clk tree is small and
-stays in the west column.
+of the request and texel ports at 350 ps at SS. It is the registers' mean clock
+arrival, midway between early and late with the banks left out, which is also the
+point that the port budgets count from. The ECO stage trims it on the extraction by
+changing the threshold voltage of the insertion buffers, which moves the mean by
+about 5 ps a buffer to SLVT and 10 ps to RVT without a change of footprint
+(flow/scripts/insertion_trim.tcl). We hold it to 350 +- 10 ps at SS
+(scripts/measure.py). The tolerance covers one trim step and the route of the nets
+that the ECO stage touches, and 10 ps is 1% of the cycle at 950 MHz. Every ps of
+mismatch moves the same amount of margin between setup and hold on the request and
+texel ports, and the hand-off SDC gives the top level the measured arrival at each
+corner. The insertion buffers are common to every register, so they change no skew
+and no slack inside the block. The ring_clk tree is small and stays in the west
+column.
 
 Hold repair
 -----------
@@ -1097,8 +1131,8 @@ written from the specification by an engineer who writes no RTL.
   - scripts/reset_xcheck.py runs a four-state reset simulation in Icarus, on the RTL
     or a netlist, in which no control output may be unknown after reset.
   - scripts/measure.py gives utilization over the core less macros, the SLVT share
-    (at most 35% of cells), and clk skew (80 ps) and insertion delay (350 ps) at the
-    slow corner.
+    (at most 35% of cells), and clk skew (80 ps) and insertion delay (350 +- 10 ps)
+    at the slow corner.
   - scripts/check_floorplan.py holds the placed or routed database and the flow
     settings to the floorplan and scan targets (outline, banks, pins, routing
     layers, chains), in CI after placement.
@@ -1142,6 +1176,16 @@ written from the specification by an engineer who writes no RTL.
        the pipeline idle, resets while a mode set or an invalidate waits for the
        drain, a reset in the middle of a line's fill beats, and two resets 11 edges
        apart while a mode set crosses
+   * - core_reset_apply
+     - core resets 1 to 5 core cycles after a mode set's apply, each followed by a mode
+       write that changes a slot's size, a pixel stream on another slot from the first
+       req_ready, and a read of the new slot at its far corner
+   * - core_reset_status
+     - STATUS read back to back while a core reset cuts the set sent after a ring reset
+       and while one cuts an ordinary mode write's set, until req_ready rises
+   * - core_reset_counters
+     - core resets in mid-traffic just after a snapshot capture, each with HIT_COUNT
+       read as soon as the ring has loaded that snapshot
    * - ring_reset
      - a reset in the middle of a write frame followed by a read and a write as soon
        as words are taken, a data word that arrives without its header, resets while
@@ -1254,7 +1298,6 @@ last two come from revision B's setting.
 - A line shared by both lanes is requested once, and its tag write sets the hit flag
   of both lanes.
 - The L1.5 port is never reset without the core.
-- The fill-slot guard never acts (see Misses and fills), in revision B as well.
 - A shared issue needs both lanes ready in that cycle, hits included, because equal
   bank words alone allow two lines of one tag entry.
 - A candidate keeps the miss order of two lanes in one half, and req_ready still

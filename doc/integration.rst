@@ -23,16 +23,14 @@ ring_clk      200 MHz     asynchronous to clk, enters on the north edge
 The block ships at two grades, 950 MHz (1052 ps) and 850 MHz (1176 ps), with one layout
 per revision that is signed off at both. The top level uses the grade's hand-off SDC and
 Liberty and the same GDS, LEF and netlist. The block has no divided or generated clocks.
-The clk tree inside the block is built to at most 350 ps insertion delay and 80 ps skew, to
-match the address unit and the filter, which clock their side of the request and texel
-ports at the same delay. In flow-27, the run of revision A that release 2.0 ships, the
-latest clk register is at 294.1 ps at SS and the mean 257.7 ps (scripts/measure.py), and
-the sign-off's skew is 60.5 ps. The banks clock about 10 ps ahead of the mean register at FF on purpose, because
-their inputs hold for 50 ps. The top level
-balances its neighbours to the mean arrival at the block's port registers, which the
-hand-off SDC gives per corner (241.0 ps at SS, 186.1 ps at TT, 156.9 ps at FF for clk),
-and counts its own skew to those neighbours inside the port budgets below. In shift
-mode both clocks run at 100 MHz.
+The address unit and the filter clock their side of the request and texel ports at
+350 ps at SS, and the block's registers are clocked at a mean of 350 +- 10 ps there too,
+with 80 ps of skew at most. In flow-28, the run of revision A that this release ships, the
+mean clk arrival is 351.0 ps at SS, 265.8 ps at TT and 218.2 ps at FF, and the sign-off's
+skew is 68.7 ps. The hand-off SDC gives the measured mean per corner, and the port budgets
+below count from it, so the top level times its neighbours against those figures. The
+banks clock about 10 ps ahead of the mean register at FF on purpose, because their inputs
+hold for 50 ps. In shift mode both clocks run at 100 MHz.
 
 
 Resets
@@ -85,9 +83,9 @@ the neighbours should know.
 - req_ready, tex_valid, mem_req_valid and ring_out_valid pass one AND gate with the
   synchronized reset after their flop.
 
-The slack left inside the block on each interface in flow-27, with each grade's
+The slack left inside the block on each interface in flow-28, with each grade's
 constraints on the routed netlist and its SPEF (``make handoff``, revision A), is as
-follows. The worst is mem_req_ready into the advance logic, which keeps 16.4 ps at 950 MHz.
+follows. The worst is mem_req_ready into the advance logic, which keeps 22.4 ps at 950 MHz.
 A delay cell sits on most input paths for hold, which the setup figures of the inputs pay
 for. Hold does not depend on the grade.
 
@@ -95,15 +93,15 @@ for. Hold does not depend on the grade.
 interface                    setup at SS,     setup at SS,     hold at FF
                              950 MHz          850 MHz
 ===========================  ===============  ===============  ===============
-request inputs               +281.2 ps        +405.2 ps        +15.4 ps
-texel outputs                +121.4 ps        +245.4 ps        +41.0 ps
-line request and fill in     +16.4 ps         +140.4 ps        +16.1 ps
-line request out             +132.0 ps        +256.0 ps        +73.3 ps
-ring inputs                  +2764.0 ps       +2764.0 ps       +30.4 ps
-ring outputs                 +2682.8 ps       +2682.8 ps       +44.1 ps
+request inputs               +242.4 ps        +366.4 ps        +31.4 ps
+texel outputs                +123.4 ps        +247.4 ps        +39.9 ps
+line request and fill in     +22.4 ps         +146.4 ps        +7.9 ps
+line request out             +114.7 ps        +238.7 ps        +73.7 ps
+ring inputs                  +2758.5 ps       +2758.5 ps       +29.6 ps
+ring outputs                 +2699.8 ps       +2699.8 ps       +45.8 ps
 ===========================  ===============  ===============  ===============
 
-Revision B's figures are within 7 ps of these (``make handoff`` prints both).
+Revision B's figures are within 6 ps of these (``make handoff`` prints both).
 
 
 L1.5 port
@@ -159,10 +157,10 @@ The register map is in doc/interface.rst.
 Pins
 ====
 
-The die is 190.512 x 120.69 um around a 186.192 x 116.37 um core. Release 2.0 keeps
+The die is 190.512 x 120.69 um around a 186.192 x 116.37 um core. Release 2.0.1 keeps
 release 1.2's outline, macros, pins and M7 straps, which scripts/check_footprint.py holds
-against a record of release 1.2's database, so the top level keeps release 1.2's LEF
-abstract and pitch. The GDS and the netlist are new. Pins sit on
+against a record of release 1.2's database, so the abstract's pins and pitch are release
+1.2's. The GDS and the netlist are new. Pins sit on
 the die edge, each interface on its own edge and in bus order.
 
 =========  ====================================  ======  =======
@@ -206,8 +204,8 @@ by the shader core's grid. The straps are release 1.2's, at the places its LEF a
 drop is limited to 2% of the supply on each rail, and the drop of the GPU grid down to the
 block's M7 pins adds to the block's own. The block's share is 0.6% and the top level's
 1.4%. The sign-off holds the block to its 0.6%, measured from the M7 pins with 4 mW taken
-for each of the eight SRAMs at 850 MHz and 4.47 mW at 950 MHz. flow-27 drops 0.37%
-(2.6 mV) at 70.5 mW on the workload run at 950 MHz and 0.33% at 63.2 mW at 850 MHz,
+for each of the eight SRAMs at 850 MHz and 4.47 mW at 950 MHz. flow-28 drops 0.39%
+(2.7 mV) at 70.6 mW on the workload run at 950 MHz and 0.35% at 63.3 mW at 850 MHz,
 estimates that rest on the power taken for each bank.
 
 
@@ -291,14 +289,13 @@ both SDCs take the func figures.
 ======  ==============  ===================
 corner  clk mean (ps)   ring_clk mean (ps)
 ======  ==============  ===================
-SS      241.0           122.4
-TT      186.1           91.4
-FF      156.9           75.2
+SS      351.0           118.7
+TT      265.8           89.7
+FF      218.2           74.5
 ======  ==============  ===================
 
-These figures are from ``make handoff`` on flow-27's database and hold at both grades. They
-are within 1 ps of release 1.2's (flow-26), so the top level's clock balance does not
-change with the grade. The project's own
+These figures are from ``make handoff`` on flow-28's database and hold at both grades.
+Revision B's are within 0.4 ps of them. The project's own
 constraints name a reference register instead, a register clocked near the mean. On
 release 1.0's database the block's sign-off slacks on the ports came out 16.5 ps (SS) and
 10.0 ps (FF) tighter on inputs and looser on outputs than under the hand-off SDC, and input
@@ -310,12 +307,12 @@ constraints.
 Status
 ------
 
-Both revisions' views of release 2.0 were built by its release run's ``make handoff``
-(commit 0d4e0c5), on databases byte for byte those of flow-27 (revision A) and revb-b8
-(revision B), which ``signoff run`` signs off at both grades (SIGNOFF PASS for enif_tc_950,
-enif_tc, enif_tc_revb_950 and enif_tc_revb). All 36 check sessions passed (func, shift and model at SS, FF and TT, for each grade and revision). The
-outline, the macros, the pins and the M7 straps are release 1.2's, and the LEF abstract
-that ``make handoff`` writes for each revision is byte for byte release 1.2's, so the top
-level keeps it and takes the new GDS, netlist, SPEF and the timing views of the
-grade it runs at. The Liberty models and all timing figures rest on the typical-only SRAM
+Both revisions' views of release 2.0.1 were built by ``make handoff`` on flow-28
+(revision A) and revb-b9 (revision B), which ``signoff run`` signs off at both grades
+(SIGNOFF PASS for enif_tc_950, enif_tc, enif_tc_revb_950 and enif_tc_revb). All 36 check
+sessions passed (func, shift and model at SS, FF and TT, for each grade and revision). The
+outline, the macros, the pins and the M7 straps are release 1.2's (scripts/check_footprint.py),
+and both revisions write the same LEF abstract. The top level takes the new GDS, netlist,
+SPEF and the timing views of the grade it runs at, and balances its neighbours against the
+new clock arrivals above. The Liberty models and all timing figures rest on the typical-only SRAM
 model and are estimates until that model is replaced.

@@ -382,37 +382,36 @@ Worst paths of the routed block
 
 ``make worst-paths`` reports the worst path of each budgeted group at SS on the final
 database with the sign-off's extracted parasitics, in the 950 MHz constraints by default.
-The figures below are from flow-27, revision A of release 2.0, at both grades, and from
-flow-26 (release 1.2) at 850 MHz. flow-27's sign-off gives +12.4 ps of setup slack over all
-paths at 950 MHz.
+The figures below are from flow-28, revision A of release 2.0.1, and from flow-27
+(release 2.0), both at 950 MHz. flow-28's sign-off gives +17.9 ps of setup slack over all
+paths at 950 MHz and +141.9 ps at 850 MHz, and every group gains exactly 124 ps at 850 MHz.
 
-=====================================  ==========  ==========  ==========  ==================================
-group                                  flow-27     flow-27     flow-26     budget it is held to
-                                       950 MHz     850 MHz     850 MHz
-=====================================  ==========  ==========  ==========  ==================================
-issue loop to bank enables and words   +101.8 ps   +225.8 ps   +236.4 ps   logic and wire of the issue loop
-issue loop to crossbar selects         +446.5 ps   +570.5 ps   +476.6 ps   logic and wire of the issue loop
-issue loop to clock-gate enables       +50.6 ps    +174.6 ps   +122.3 ps   less the gated subtree's delay
-bank read path                         +513.8 ps   +637.8 ps   +639.0 ps   after clock-to-data (estimate)
-mem_req_ready into the advance logic   +17.2 ps    +141.2 ps   +26.4 ps    432 ps (950) or 556 ps inside
-ring_clk to clk crossing               +295.7 ps   +419.7 ps   +136.3 ps   one core period (set_max_delay)
-clk to ring_clk crossing               +831.3 ps   +955.3 ps   +957.9 ps   one core period (set_max_delay)
-=====================================  ==========  ==========  ==========  ==================================
+=====================================  ==========  ==========  ==================================
+group                                  flow-28     flow-27     budget it is held to
+=====================================  ==========  ==========  ==================================
+issue loop to bank enables and words   +113.0 ps   +101.8 ps   logic and wire of the issue loop
+issue loop to crossbar selects         +388.9 ps   +446.5 ps   logic and wire of the issue loop
+issue loop to clock-gate enables       +131.6 ps   +50.6 ps    less the gated subtree's delay
+bank read path                         +508.8 ps   +513.8 ps   after clock-to-data (estimate)
+mem_req_ready into the advance logic   +22.4 ps    +17.2 ps    432 ps (950) or 556 ps inside
+ring_clk to clk crossing               +239.2 ps   +295.7 ps   one core period (set_max_delay)
+clk to ring_clk crossing               +838.8 ps   +831.3 ps   one core period (set_max_delay)
+=====================================  ==========  ==========  ==================================
 
-The block's worst setup path is none of these. It runs from the skid register's valid
-flop in stage A through the wrap and corner logic of stage F into the F lane fields, and
-the ECO stage holds it at its 13 ps margin (+12.4 ps at 950 MHz in flow-27). The ring-to-core
-crossing lost 179 ps in release 1.2, where the counter-clear mask sat further from the
-counters, and flow-27's placement gained it back (+295.7 ps of 1.052 ns).
+The block's worst setup path is none of these. In flow-28 it runs from the miss
+controller's line choice into the next line address (+17.9 ps at 950 MHz), and the skid
+register's valid flop through the wrap and corner logic of stage F into the F lane fields
+follows at +18.3 ps. The ECO stage holds both above its 13 ps margin. The ring-to-core
+crossing runs from the counter-clear mask into the counters.
 
-The issue-loop paths start at the T lane field that selects a lane's half
-(lane_fields[192]) or, into the clock-gate enables, at a T hit flag. The clock-gate enables keep the least issue-loop margin, because each gate takes its
-clock ahead of its registers by the delay of its gated subtree, and since flow-18 the
-gates are fed from the trunk to shorten the insertion delay (runs/cts-insertion.rst).
-Since release 1.1 the banks clock ahead of the registers (runs/cts-09.rst), which the
-bank enables and words pay for and the read path gains. mem_req_ready is the tightest of the
-budgeted groups, as it was in the first placement. The paths through a bank rest on the
-typical-only SRAM model and are estimates.
+In flow-28 the issue-loop paths all start at a T hit flag (tags.hit[1]). The bank enables
+and words keep the least issue-loop margin, because the banks clock ahead of the registers
+since release 1.1 (runs/cts-09.rst), which the bank enables and words pay for and the read
+path gains. Each clock gate takes its clock ahead of its registers by the delay of its
+gated subtree, which its enable pays for, and since flow-18 the gates are fed from the
+trunk (runs/cts-insertion.rst). mem_req_ready is the tightest of the budgeted groups, as it
+was in the first placement. The paths through a bank rest on the typical-only SRAM model
+and are estimates.
 
 Read path
 ---------
@@ -519,25 +518,24 @@ rc-03). The ECO stage therefore swaps and repairs on the sign-off's extraction.
 Closure
 -------
 
-flow-27 (runs/flow-27.rst) closed the grade on the release 1.2 netlist and footprint. The
-share of SLVT and the area at each stage were:
+flow-27 (runs/flow-27.rst) closed the grade on the release 1.2 netlist and footprint, and
+flow-28 (runs/flow-28.rst), which the release ships, did the same with the mended crossings
+and the insertion buffers. The share of SLVT and the area at each stage of flow-28 were:
 
 ================  ==========================  ===========  =================================
 stage             cells swapped               SLVT share   standard cells (measure.py)
 ================  ==========================  ===========  =================================
-placement         606, to +76.4 ps (ideal)    5.6%         5,166 um2 (release 1.2 5,152)
-clock tree        386, to +19.0 ps            9.0%         5,452 um2 (release 1.2 5,438)
-global route      none by the stage           9.0%         +16.3 ps, no overflow
-ECO stage         46, from -36.2 to +13.0 ps  8.9%         5,462 um2 final (budget 5,470)
+placement         246, to +27.5 ps (ideal)    5.2%         5,156 um2
+clock tree        119, to +35.9 ps            7.8%         5,446 um2
+global route      none by the stage           7.8%         +16.5 ps, no overflow
+ECO stage         57, from -26.0 to +18.0 ps  7.7%         5,459 um2 final (budget 5,470)
 ================  ==========================  ===========  =================================
 
 The shares are those that the stage prints (cells other than taps and fillers). Revision B
-adds 7 um2 (5,469 um2) under the 5,476 um2 cap. Swapping adds hold work: 820 hold cells in
-83.7 um2 against release 1.2's 815 in 83.2 um2, and the leakage rises by 3.7 uW at the
-sign-off's power corner. At 950 MHz the block draws 70.50 mW on the workload, against
-63.31 mW at 850 MHz in release 1.2, and the same layout draws 63.23 mW at 850 MHz. Of the
-7.3 mW between the grades, 5.9 mW are the banks (4.47 mW each instead of 4), 0.7 mW the
-clock, 0.5 mW the registers and 0.1 mW the logic.
+adds 7 um2 (5,466 um2) under the 5,476 um2 cap. Swapping adds hold work: 911
+hold cells in 93.0 um2. At 950 MHz the block draws 70.57 mW on the workload, and the same
+layout draws 63.28 mW at 850 MHz. Of the 7.3 mW between the grades, 5.9 mW are the banks
+(4.47 mW each instead of 4), 0.7 mW the clock, 0.5 mW the registers and 0.1 mW the logic.
 
 
 Floorplan
@@ -1314,8 +1312,8 @@ Results
 -------
 
 Runs and their records are kept in runs/, and the sign-off figures in
-runs/signoff.csv. The figures below are those of release 2.0: revision A is flow-27 and
-revision B is revb-b8 (runs/flow-27.rst, runs/revb-eco.rst), each one layout timed at both
+runs/signoff.csv. The figures below are those of release 2.0.1: revision A is flow-28 and
+revision B is revb-b9 (runs/flow-28.rst, runs/revb-eco.rst), each one layout timed at both
 grades. The release run of each release is named in the README. Every figure through a bank
 rests on the typical-only SRAM model and is an estimate.
 
@@ -1325,18 +1323,18 @@ figure                                 revision A        revision B        targe
 bench peak_texels_per_cycle            8                 8                 at least 7.95
 bench hit_latency_cycles               8                 8                 at most 8
 cycles saved per identical pair                          1                 exactly 1
-setup slack, func, SS, 950 MHz         +12.4 ps          +13.7 ps          +10 ps or more
-setup slack, func, SS, 850 MHz         +136.4 ps         +137.7 ps         +10 ps or more
-hold slack, func, FF                   +5.8 ps           +7.5 ps           +4 ps or more
-clk skew (sign-off)                    60.5 ps           62.6 ps           80 ps
-clk insertion delay, slow corner       294.1 ps          296.7 ps          350 ps
-clock-pin slew, typical corner         32.1 ps           31.6 ps           60 ps
-static IR drop, 950 MHz                0.37%             0.37%             0.6% (block share)
-utilization                            52.4%             52.4%             52% +- 0.5
-standard cells (measure.py)            5,462 um2         5,469 um2         5,470 um2 (A)
-SLVT share                             8.9%              8.9%              35% at most
+setup slack, func, SS, 950 MHz         +17.9 ps          +16.9 ps          +10 ps or more
+setup slack, func, SS, 850 MHz         +141.9 ps         +140.9 ps         +10 ps or more
+hold slack, func, FF                   +6.1 ps           +8.1 ps           +4 ps or more
+clk skew (sign-off)                    68.7 ps           67.7 ps           80 ps
+clk insertion delay, SS, mean          351.0 ps          351.3 ps          350 +- 10 ps
+clock-pin slew, typical corner         43.7 ps           43.7 ps           60 ps
+static IR drop, 950 MHz                0.39%             0.39%             0.6% (block share)
+utilization                            52.3%             52.4%             52% +- 0.5
+standard cells (measure.py)            5,459 um2         5,466 um2         5,470 um2 (A)
+SLVT share                             7.6%              7.6%              35% at most
 scan chains                            364 to 370 flops  364 to 370 flops  within 10%
-hold-repair cells                      820, 83.7 um2     844, 86.1 um2     1,200 and 114 um2
+hold-repair cells                      911, 93.0 um2     940, 95.9 um2     1,200 and 114 um2
 =====================================  ================  ================  =====================
 
 The first pass to GDS (runs/flow-12) missed the insertion delay (369 ps), the slew limit

@@ -442,3 +442,29 @@ FF, power 70.51 mW and IR drop 0.367%. The own checks pass: scan shift (t_replay
 8.9%, skew 73.0 ps and latest clk register 296.7 ps, 844 hold cells in 86.1 um2, the
 floorplan check (21 of 21), the macro and supply comparison (8 macros, 67,164 supply
 shapes) and the footprint against release 1.2.
+
+revb-b9: revision B on flow-28
+------------------------------
+
+revb-b9 ran the unchanged patch and ECO scripts (``make revb-gds``, 6 threads) on flow-28,
+the revision A of release 2.0.1 (runs/flow-28.rst). The patched RTL is the mended one,
+and the patch is again 32 cells with 1 removed::
+
+  figure                         rev. A patch placed     routed
+  setup, slow (ps)                 17.9    -1219.7       16.9
+  hold, fast (ps)                   6.1        6.1        8.1
+
+  SIGNOFF PASS enif_tc_revb_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS enif_tc_revb: 31 passed; not applicable: antenna, rebuilt, levels
+
+The sign-off's frozen check counts 61 cells added (the 32 patch cells and 29 hold buffers),
+1 removed, none moved or resized, and 219 nets rerouted. The ECO script's own count reads
+184 added and 130 removed, because 129 of the 40,219 fillers did not come back at their
+old places and count there as removed and added, which the sign-off does not count. The
+insertion buffers and the rest of the clock tree are unchanged (frozen clock_tree: 0
+changes). At 950 MHz setup is +16.9 ps at SS and hold +8.1 ps at FF, power 70.57 mW and IR
+drop 0.39%, and the mean clk arrival is 351.3 ps at SS. The own checks pass: scan shift
+(t_replay in chain 6, 370 flops), the four-state reset check on the netlist, utilization
+52.4% (5,466 um2), SLVT 7.6%, skew 73.7 ps, insertion 351.3 ps, 940 hold cells in 95.9 um2,
+the floorplan check, the macro and supply comparison (8 macros, 67,164 supply shapes) and
+the footprint against release 1.2.

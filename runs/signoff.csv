@@ -1,34 +1,34 @@
 name,figure,value
 enif_tc,bench_hit_latency_cycles,8
 enif_tc,bench_peak_texels_per_cycle,8
-enif_tc,cell_area_um2,5332.04
+enif_tc,cell_area_um2,5328.89
 enif_tc,core_area_um2,21667.2
 enif_tc,die_area_um2,22992.9
 enif_tc,excepted_endpoints,2120
 enif_tc,exceptions,8
-enif_tc,hold_slack_ns,0.005802
+enif_tc,hold_slack_ns,0.006122
 enif_tc,max_delays_ns,1.176
 enif_tc,period_ns,1.176
-enif_tc,power_mw,63.2259
-enif_tc,setup_slack_ns,0.136377
-enif_tc,synth_cells,37695
+enif_tc,power_mw,63.2796
+enif_tc,setup_slack_ns,0.14185
+enif_tc,synth_cells,37702
 enif_tc,timed_endpoints,26655
-enif_tc,wire_length_um,339333
+enif_tc,wire_length_um,337570
 enif_tc_950,bench_hit_latency_cycles,8
 enif_tc_950,bench_peak_texels_per_cycle,8
-enif_tc_950,cell_area_um2,5332.04
+enif_tc_950,cell_area_um2,5328.89
 enif_tc_950,core_area_um2,21667.2
 enif_tc_950,die_area_um2,22992.9
 enif_tc_950,excepted_endpoints,2120
 enif_tc_950,exceptions,8
-enif_tc_950,hold_slack_ns,0.005802
+enif_tc_950,hold_slack_ns,0.006122
 enif_tc_950,max_delays_ns,1.052
 enif_tc_950,period_ns,1.052
-enif_tc_950,power_mw,70.5026
-enif_tc_950,setup_slack_ns,0.012378
-enif_tc_950,synth_cells,37695
+enif_tc_950,power_mw,70.5667
+enif_tc_950,setup_slack_ns,0.01785
+enif_tc_950,synth_cells,37702
 enif_tc_950,timed_endpoints,26655
-enif_tc_950,wire_length_um,339333
+enif_tc_950,wire_length_um,337570
 enif_tc_revb,bench_cycles_saved_per_identical_pair,1
 enif_tc_revb,bench_hit_latency_cycles,8
 enif_tc_revb,bench_peak_texels_per_cycle,8

@@ -32,32 +32,32 @@ enif_tc_950,wire_length_um,337570
 enif_tc_revb,bench_cycles_saved_per_identical_pair,1
 enif_tc_revb,bench_hit_latency_cycles,8
 enif_tc_revb,bench_peak_texels_per_cycle,8
-enif_tc_revb,cell_area_um2,5339.09
+enif_tc_revb,cell_area_um2,5336.45
 enif_tc_revb,core_area_um2,21667.2
 enif_tc_revb,die_area_um2,22992.9
 enif_tc_revb,excepted_endpoints,2120
 enif_tc_revb,exceptions,8
-enif_tc_revb,hold_slack_ns,0.007548
+enif_tc_revb,hold_slack_ns,0.008114
 enif_tc_revb,max_delays_ns,1.176
 enif_tc_revb,period_ns,1.176
-enif_tc_revb,power_mw,63.2327
-enif_tc_revb,setup_slack_ns,0.137663
-enif_tc_revb,synth_cells,37804
+enif_tc_revb,power_mw,63.2858
+enif_tc_revb,setup_slack_ns,0.140899
+enif_tc_revb,synth_cells,37754
 enif_tc_revb,timed_endpoints,26659
-enif_tc_revb,wire_length_um,340525
+enif_tc_revb,wire_length_um,339122
 enif_tc_revb_950,bench_cycles_saved_per_identical_pair,1
 enif_tc_revb_950,bench_hit_latency_cycles,8
 enif_tc_revb_950,bench_peak_texels_per_cycle,8
-enif_tc_revb_950,cell_area_um2,5339.09
+enif_tc_revb_950,cell_area_um2,5336.45
 enif_tc_revb_950,core_area_um2,21667.2
 enif_tc_revb_950,die_area_um2,22992.9
 enif_tc_revb_950,excepted_endpoints,2120
 enif_tc_revb_950,exceptions,8
-enif_tc_revb_950,hold_slack_ns,0.007548
+enif_tc_revb_950,hold_slack_ns,0.008114
 enif_tc_revb_950,max_delays_ns,1.052
 enif_tc_revb_950,period_ns,1.052
-enif_tc_revb_950,power_mw,70.5102
-enif_tc_revb_950,setup_slack_ns,0.013663
-enif_tc_revb_950,synth_cells,37804
+enif_tc_revb_950,power_mw,70.5736
+enif_tc_revb_950,setup_slack_ns,0.016899
+enif_tc_revb_950,synth_cells,37754
 enif_tc_revb_950,timed_endpoints,26659
-enif_tc_revb_950,wire_length_um,340525
+enif_tc_revb_950,wire_length_um,339122

@@ -307,8 +307,9 @@ constraints.
 Status
 ------
 
-Both revisions' views of release 2.0.1 were built by ``make handoff`` on flow-28
-(revision A) and revb-b9 (revision B), which ``signoff run`` signs off at both grades
+Both revisions' views of release 2.0.1 were built by its release run's ``make handoff``
+(commit 9dd3b32), on databases byte for byte those of flow-28 (revision A) and revb-b9
+(revision B), which ``signoff run`` signs off at both grades
 (SIGNOFF PASS for enif_tc_950, enif_tc, enif_tc_revb_950 and enif_tc_revb). All 36 check
 sessions passed (func, shift and model at SS, FF and TT, for each grade and revision). The
 outline, the macros, the pins and the M7 straps are release 1.2's (scripts/check_footprint.py),

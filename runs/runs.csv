@@ -75,3 +75,4 @@ revb-b8,2026-12-23,01b42ff,signoff,13.7,0.0,7.5,0,0,5339,39002,revision B on flo
 release-2.0,2026-12-23,0d4e0c5,signoff,12.4,0.0,5.8,0,0,5332,38947,make signoff then make -j2 handoff from a clean checkout at 8 flow and 7 sign-off threads: 133 min beside CI and other runs and 13 min; SIGNOFF PASS for enif_tc (30) enif_tc_950 (30) enif_tc_revb (31) enif_tc_revb_950 (30); own checks pass for both; 6_final.odb and 6_final.v byte-identical to flow-27 and revb-b8 (GDS differs only in date fields); 36 hand-off checks pass; signoff run --release gives SIGNOFF PASS for all four
 flow-28,2026-12-24,195034d,signoff,17.9,0.0,6.1,0,0,5329,39055,mended core-reset acknowledges and STATUS[1] in the RTL; four LVT insertion buffers after the tree (348.4 ps on placement estimates) and one trimmed to RVT on the extraction (339.8 to 350.6 ps); scan_en given nine periods into ring_clk in the flow SDC after a first start stopped in the post-tree repair on 265 scan_en endpoints; global route +16.5 ps no overflow 27.18%; SIGNOFF PASS enif_tc_950 (30) and enif_tc (faults failed on a stale fault patch which was written again: 6 of 6); mean clk arrival 351.0 ps at SS; skew 68.7 ps; own checks pass; utilization 52.3% (5459 um2); 911 hold cells in 93.0 um2; SLVT 7.6%; power 70.57 mW at 950 MHz and 63.28 mW at 850 MHz
 revb-b9,2026-12-24,195034d,signoff,16.9,0.0,8.1,0,0,5336,39115,revision B by its unchanged ECO on flow-28: 61 added 1 removed 0 moved 219 nets (sign-off's frozen check); SIGNOFF PASS enif_tc_revb_950 (30) and enif_tc_revb (31; setup +140.9 ps); saving exactly 1; utilization 52.4% (5466 um2); 940 hold cells in 95.9 um2; own checks pass
+release-2.0.1,2026-12-24,9dd3b32,signoff,17.9,0.0,6.1,0,0,5329,39055,make signoff then make -j2 handoff from a clean checkout at 8 flow and 7 sign-off threads: 117 min beside CI and other runs and 13 min; SIGNOFF PASS for enif_tc (30) enif_tc_950 (30) enif_tc_revb (31) enif_tc_revb_950 (30); own checks pass for both; 6_final.odb and 6_final.v byte-identical to flow-28 and revb-b9; 36 hand-off checks pass with netlist LEF and Liberty identical to those from flow-28 and revb-b9

@@ -25,12 +25,19 @@ and each is signed off against the 950 MHz and the 850 MHz limits: `signoff run`
 enif_tc_revb (revision B), with sign-off command 1.6d, and every own check passes on both.
 No functional ECO on release 2.0's database was made, so no such script is kept.
 
-The figures come from flow-28 and revb-b9, built with the RTL, flow and constraints of
-commit 195034d at 8 flow threads, with the full sign-off of all four configurations, the
-own checks and `make handoff` run on that build. The release run is `make signoff` and then
-`make -j2 handoff` on a clean checkout of commit 9dd3b32, with build/ linked to an empty
-folder, at 8 flow threads and 7 sign-off threads. It had not finished when this was
-written.
+The release run was `make signoff` and then `make -j2 handoff` on a clean checkout of
+commit 9dd3b32, with build/ linked to an empty folder, at 8 flow threads and 7 sign-off
+threads. `make signoff` built revision A from synthesis to GDS, signed it off at both grades
+side by side, ran the own checks, built revision B by its ECO on revision A's routed
+database and signed that off at both grades, in 117 minutes while other runs shared the
+machine. All four sign-offs gave SIGNOFF PASS (30, 30, 31 and 30 checks passed), the record
+check among them, and every own check passed. `make handoff` took 13 minutes and passed all
+36 checks. `signoff run --release` on that build also gives SIGNOFF PASS for all four. Its 6_final.odb and 6_final.v are byte for byte those of flow-28
+(SHA-1 a8cbb640 and 4ba4544e) and revb-b9 (6_final.odb SHA-1 cd4240bf), and the hand-off
+netlists, LEF and Liberty files equal those written from them, so the records of those
+runs (runs/flow-28.rst, runs/revb-eco.rst) hold its figures. Commits after 9dd3b32 change
+only documents and records. `.ci/run` passed from a clean clone of 36aa889 with an empty
+HOME (8 passed, 0 failed) in about 30 minutes, beside the release run.
 
 | item | state |
 |---|---|
@@ -43,7 +50,7 @@ written.
 | Power grid | closed: release 1.2's grid; IR drop 0.39% at 950 MHz with 4.47 mW per bank, against the block's 0.6% |
 | ECO stage on the routed database | closed: extraction in a session of its own, threshold-voltage swaps and the insertion trim on it in another, then slew, setup to 13 ps and hold to 6 ps, and the route of the touched nets |
 | Revision B | closed: its unchanged patch and ECO scripts on the new revision A database (runs/revb-eco.rst) |
-| Hand-off views | built for both revisions by `make handoff` on the flow-28 and revb-b9 build: GDS, LEF, netlist, one SPEF, and Liberty and SDC per corner for each grade; all 36 checks passed, and both revisions write the same LEF abstract |
+| Hand-off views | built for both revisions by the release run's `make handoff`: GDS, LEF, netlist, one SPEF, and Liberty and SDC per corner for each grade; all 36 checks passed, and both revisions write the same LEF abstract |
 
 What is not done or rests on estimates:
 

@@ -65,6 +65,14 @@ What is not done or rests on estimates:
   (43.4 ps) passed its 45 ps stop by 1.6 ps.
 - 5 of the 894 hold cells are counted spare on the extracted wires and stay, because
   removing buffers crashed OpenROAD in release 1.0 (runs/eco-stage.rst).
+- The LEF abstract is the same for both revisions, and the footprint check holds its pins
+  and outline to release 1.2's, but byte equality with release 1.2's abstract file was not
+  checked in this release.
+- revision B's ECO script counts 184 cells added and 130 removed, because 129 fillers did
+  not come back at their old places. The sign-off's frozen check, which the ECO limits
+  apply to, counts 61 added and 1 removed (runs/revb-eco.rst).
+- core_reset_counters shows the old snapshot fault as a wrong count, not as a mix of old
+  and new bits, because a zero-delay simulation cannot show the torn timing.
 - One mutant, which no stimulus can reach, survives in each revision's mutants run (96.7%
   killed): victim_line bit 1 stuck at 0 in lane 0's hit flag (runs/revb-function.rst).
 - The 950 MHz clamped_mixed vectors reset the core once more before their measured stream,
